@@ -10,6 +10,7 @@ HANDOFF = build/handoff
 all: views
 
 include flow/flow.mk
+include flow/checks.mk
 
 # bench, coverage and mutants on the RTL
 .PHONY: bench
@@ -53,23 +54,28 @@ ci-early-top:
 ci-floorplan-channel: check-floorplan-rast_channel
 
 # hand-off views
+# The partition's routed layout is its ECO variant; the top has no ECO stage.
+handoff_results = build/$(1)/results/ihp-sg13g2/$(1)/$(if $(filter rast_channel,$(1)),eco,base)
+
 .PHONY: views
-views: rast_channel-finish rast_channel-abstract aflao_rast-finish
+views: rast_channel-abstract aflao_rast-abstract
 	mkdir -p $(HANDOFF)
 	for level in $(LEVELS); do \
-	  results=build/$$level/results/ihp-sg13g2/$$level/base; \
-	  cp $$results/6_final.gds $(HANDOFF)/$$level.gds; \
-	  cp $$results/6_final.v $(HANDOFF)/$$level.v; \
-	  cp $$results/6_final.spef $(HANDOFF)/$$level.spef 2>/dev/null || true; \
-	  for mode in func bist shift; do cp constraints/$$level.$$mode.sdc $(HANDOFF)/; done; \
+	  results=$$(if [ $$level = rast_channel ]; then echo $(call handoff_results,rast_channel); \
+	    else echo $(call handoff_results,aflao_rast); fi); \
+	  for view in gds v spef; do cp $$results/6_final.$$view $(HANDOFF)/$$level.$$view || exit 1; done; \
+	  cp $$results/$$level.lef $$results/$${level}_slow.lib $$results/$${level}_typ.lib $$results/$${level}_fast.lib \
+	    $(HANDOFF)/ || exit 1; \
+	  for mode in func bist shift; do cp constraints/$$level.$$mode.sdc $(HANDOFF)/ || exit 1; done; \
 	done
-	cp $(RAST_ABSTRACT) $(HANDOFF)/
 
 # full sign-off of both levels and the project's own checks
+# The partition's whole run goes to the default folder, where the top's levels check finds it.
 .PHONY: signoff
 signoff: views
 	signoff run signoff/rast_channel.toml -j $(JOBS)
 	signoff run signoff/aflao_rast.toml -j $(JOBS)
+	$(MAKE) --no-print-directory checks
 	scripts/four_state.sh
 
 .PHONY: clean

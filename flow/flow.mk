@@ -14,21 +14,28 @@ backend_settings = $(call settings,$(1)) $(wildcard flow/$(1)/backend.mk flow/$(
 hooks = $(wildcard $(foreach name,$(2),flow/common/$(name).tcl flow/$(1)/$(name).tcl))
 floorplan_hooks = outline macros keepouts tapcell scan_replace pdn make_tracks fastroute
 place_hooks = scan_stitch pins
-cts_hooks = clock_trunk post_cts
+cts_hooks = clock_trunk post_cts clock_fanout
 route_hooks = global_route
 
 # Abstract of the partition read by the top. ABSTRACT_SOURCE names the stage it is
-# written from: 6_final for the hand-off, 3_place or 4_cts for a trial of the top.
+# written from: 6_final for the hand-off, taken from the ECO variant, or 3_place or
+# 4_cts of the base variant for a trial of the top.
 RAST_ABSTRACT_SOURCE ?= 6_final
-RAST_ABSTRACT_STAGE = $(patsubst 3_place,place,$(patsubst 4_cts,cts,$(patsubst 6_final,finish,$(RAST_ABSTRACT_SOURCE))))
-RAST_ABSTRACT = $(addprefix $(call FLOW_RESULTS,rast_channel)/,rast_channel.lef rast_channel_slow.lib rast_channel_fast.lib)
+RAST_ABSTRACT_VARIANT = $(if $(filter 6_final,$(RAST_ABSTRACT_SOURCE)),eco,base)
+RAST_ABSTRACT_STAGE = $(patsubst 3_place,place,$(patsubst 4_cts,cts,$(patsubst 6_final,eco,$(RAST_ABSTRACT_SOURCE))))
+RAST_ABSTRACT_DIR = build/rast_channel/results/ihp-sg13g2/rast_channel/$(RAST_ABSTRACT_VARIANT)
+RAST_ABSTRACT = $(addprefix $(RAST_ABSTRACT_DIR)/,rast_channel.lef rast_channel_slow.lib rast_channel_fast.lib)
+
+# per-level make arguments: the top reads the partition's views from the abstract's folder
+rast_channel_ARGUMENTS =
+aflao_rast_ARGUMENTS = PARTITION_DIR=$(CURDIR)/$(RAST_ABSTRACT_DIR)
 
 # $(1) level, $(2) stage, $(3) ORFS targets, $(4) inputs, $(5) prerequisite targets,
 # $(6) the stage's database
 define flow_stage
 .PHONY: $(1)-$(2)
 $(1)-$(2): $(5)
-	$(FLOW_RUN) $(1) $(2) $(call FLOW_RESULTS,$(1))/$(6) "$(3)" "$(FLOW_ARGUMENTS)" $(4)
+	$(FLOW_RUN) $(1) $(2) $(call FLOW_RESULTS,$(1))/$(6) "$(3)" "$(strip $(FLOW_ARGUMENTS) $($(1)_ARGUMENTS))" $(4)
 endef
 
 # $(1) level, $(2) blocks' views, $(3) targets that make them
@@ -56,37 +63,52 @@ endef
 $(eval $(call flow_level,rast_channel,,))
 $(eval $(call flow_level,aflao_rast,$(RAST_ABSTRACT),rast_channel-abstract))
 
-# partition abstract
+# abstracts
 # Each corner's Liberty is written in a session of its own: with several loaded, the
 # fast view would get the slow corner's clock-to-output and hide hold misses at the top.
-.PHONY: rast_channel-abstract
-rast_channel-abstract: rast_channel-$(RAST_ABSTRACT_STAGE)
+# $(1) level, $(2) variant, $(3) source stage, $(4) prerequisite target
+define level_abstract
+.PHONY: $(1)-abstract
+$(1)-abstract: $(4)
 	for corner in slow typ fast; do \
-	  $(FLOW_RUN) rast_channel abstract_$$corner \
-	    $(call FLOW_RESULTS,rast_channel)/rast_channel_$$corner.lib run \
-	    "$(FLOW_ARGUMENTS) CORNERS=$$corner ABSTRACT_SOURCE=$(RAST_ABSTRACT_SOURCE) \
-	      RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner" \
-	    $(call FLOW_RESULTS,rast_channel)/$(RAST_ABSTRACT_SOURCE).odb \
-	    flow/rast_channel/config.mk flow/rast_channel/backend.mk flow/common/abstract.tcl || exit 1; \
+	  $(FLOW_RUN) $(1) abstract_$$$$corner \
+	    build/$(1)/results/ihp-sg13g2/$(1)/$(2)/$(1)_$$$$corner.lib run \
+	    "$(strip $(FLOW_ARGUMENTS) $($(1)_ARGUMENTS)) FLOW_VARIANT=$(2) CORNERS=$$$$corner ABSTRACT_SOURCE=$(3) \
+	      RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$$$corner" \
+	    build/$(1)/results/ihp-sg13g2/$(1)/$(2)/$(3).odb \
+	    flow/$(1)/config.mk flow/$(1)/backend.mk flow/common/abstract.tcl || exit 1; \
 	done
+endef
+
+$(eval $(call level_abstract,rast_channel,$(RAST_ABSTRACT_VARIANT),$(RAST_ABSTRACT_SOURCE),rast_channel-$(RAST_ABSTRACT_STAGE)))
+$(eval $(call level_abstract,aflao_rast,base,6_final,aflao_rast-finish))
 
 # ECO on the routed partition
-# Repair against the sign-off run's extraction, written as the variant eco, so the base
-# results that sign-off judged stay as they are.
+# sign-off's own extraction of the base layout, read by the ECO so that it repairs the
+# slack that sign-off reports
+RAST_EXTRACT = build/signoff/rast_channel_extract
+.PHONY: rast_channel-extract
+rast_channel-extract: rast_channel-finish
+	flow/stamp.sh rast_channel_extract $(RAST_EXTRACT)/parasitics/fast_1p32V_m40C.spef \
+	  "signoff run signoff/rast_channel.toml -D layout=$(call FLOW_RESULTS,rast_channel) --only parasitics -j $(FLOW_CORES) --out $(RAST_EXTRACT)" \
+	  $(call FLOW_RESULTS,rast_channel)/6_final.odb signoff/rast_channel.toml signoff/rast_channel.limits.toml
+
+# The repair is written as the variant eco, so the base results stay as they are.
 RAST_ECO_RESULTS = build/rast_channel/results/ihp-sg13g2/rast_channel/eco
-RAST_ECO_SPEF = build/signoff_channel_full/parasitics
 .PHONY: rast_channel-eco
-rast_channel-eco:
+rast_channel-eco: rast_channel-extract
 	mkdir -p $(RAST_ECO_RESULTS)
 	for suffix in odb sdc; do \
-	  cp $(call FLOW_RESULTS,rast_channel)/6_final.$$suffix $(RAST_ECO_RESULTS)/6_0_routed.$$suffix || exit 1; \
+	  cmp -s $(call FLOW_RESULTS,rast_channel)/6_final.$$suffix $(RAST_ECO_RESULTS)/6_0_routed.$$suffix || \
+	    cp $(call FLOW_RESULTS,rast_channel)/6_final.$$suffix $(RAST_ECO_RESULTS)/6_0_routed.$$suffix || exit 1; \
 	done
-	cp $(call FLOW_RESULTS,rast_channel)/6_final.sdc $(RAST_ECO_RESULTS)/5_route.sdc
+	cmp -s $(call FLOW_RESULTS,rast_channel)/6_final.sdc $(RAST_ECO_RESULTS)/5_route.sdc || \
+	  cp $(call FLOW_RESULTS,rast_channel)/6_final.sdc $(RAST_ECO_RESULTS)/5_route.sdc
 	$(FLOW_RUN) rast_channel eco $(RAST_ECO_RESULTS)/6_final.gds "run do-6_final.sdc do-6_report do-gds" \
 	  "$(FLOW_ARGUMENTS) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/rast_channel/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	    ECO_SPEF_SLOW=$(CURDIR)/$(RAST_ECO_SPEF)/slow_1p08V_125C.spef ECO_SPEF_FAST=$(CURDIR)/$(RAST_ECO_SPEF)/fast_1p32V_m40C.spef" \
-	  $(RAST_ECO_RESULTS)/6_0_routed.odb $(RAST_ECO_SPEF)/slow_1p08V_125C.spef $(RAST_ECO_SPEF)/fast_1p32V_m40C.spef \
-	  $(call backend_settings,rast_channel) flow/rast_channel/eco.tcl
+	    ECO_SPEF_SLOW=$(CURDIR)/$(RAST_EXTRACT)/parasitics/slow_1p08V_125C.spef ECO_SPEF_FAST=$(CURDIR)/$(RAST_EXTRACT)/parasitics/fast_1p32V_m40C.spef" \
+	  $(RAST_ECO_RESULTS)/6_0_routed.odb $(RAST_EXTRACT)/parasitics/slow_1p08V_125C.spef $(RAST_EXTRACT)/parasitics/fast_1p32V_m40C.spef \
+	  $(call backend_settings,rast_channel) flow/rast_channel/eco.tcl flow/common/clock_fanout.tcl
 
 .PHONY: flow-place
 flow-place: rast_channel-place aflao_rast-place

@@ -15,8 +15,8 @@ set corner [setting FLAT_CORNER slow]
 set signoff_dir [setting FLAT_SIGNOFF_DIR $root/build/signoff]
 set top_netlist [setting FLAT_TOP_NETLIST $signoff_dir/aflao_rast/layout/final.v]
 set partition_netlist [setting FLAT_PARTITION_NETLIST $signoff_dir/rast_channel/layout/final.v]
-set top_spef [setting FLAT_TOP_PARASITICS $signoff_dir/aflao_rast/parasitics]/$corner.spef
-set partition_spef [setting FLAT_PARTITION_PARASITICS $signoff_dir/rast_channel/parasitics]/$corner.spef
+set top_parasitics [setting FLAT_TOP_PARASITICS $signoff_dir/aflao_rast/parasitics]
+set partition_parasitics [setting FLAT_PARTITION_PARASITICS $signoff_dir/rast_channel/parasitics]
 set sdc [setting FLAT_CONSTRAINTS $root/constraints]/aflao_rast.$mode.sdc
 set reports [setting FLAT_REPORTS $root/build/flat_timing]/$mode.$corner
 set path_count [setting FLAT_PATH_COUNT 10]
@@ -60,6 +60,13 @@ if {![dict exists $libraries $corner]} {
 }
 if {$mode ni {func bist shift}} {
   stop unknown_mode
+}
+
+# A parasitics folder holds the sign-off run's file per corner. A single SPEF file
+# given instead is read at every corner.
+set extraction [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
+foreach {name folder} [list top_spef $top_parasitics partition_spef $partition_parasitics] {
+  set $name [expr {[file isfile $folder] ? $folder : "$folder/$extraction.spef"}]
 }
 
 # inputs

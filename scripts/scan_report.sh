@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # usage: scripts/scan_report.sh
 # Traces the partition's chains, then the top's, whose balance covers both levels.
-# SCAN_PARTITION_DB and SCAN_TOP_DB replace the flow's 6_final.odb of each level.
+# SCAN_PARTITION_DB and SCAN_TOP_DB replace each level's 6_final.odb (the partition's
+# ECO variant, the top's base variant).
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)

@@ -1,8 +1,9 @@
 #!/usr/bin/env bash
 # usage: scripts/scan_shift.sh LEVEL [NETLIST...]
 # LEVEL is rast_channel or aflao_rast. The chain lengths come from scan_report's
-# table (SCAN_SHIFT_CHAINS, default build/scan_report/LEVEL.chains). The top's
-# netlists default to both levels' 6_final.v.
+# table (SCAN_SHIFT_CHAINS, default build/scan_report/LEVEL.chains). The netlists
+# default to each level's 6_final.v, the partition's from its ECO variant, and the
+# top's run reads both levels.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -10,7 +11,13 @@ cd "$root"
 
 level=${1:?usage: scripts/scan_shift.sh LEVEL [NETLIST...]}
 shift
-results() { echo "build/$1/results/ihp-sg13g2/$1/base/6_final.v"; }
+results() {
+  local variant=base
+  if [ "$1" = rast_channel ]; then
+    variant=eco
+  fi
+  echo "build/$1/results/ihp-sg13g2/$1/$variant/6_final.v"
+}
 if [ $# -gt 0 ]; then
   netlists=("$@")
 elif [ "$level" = aflao_rast ]; then

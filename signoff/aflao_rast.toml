@@ -7,6 +7,11 @@ synth = "build/aflao_rast/results/ihp-sg13g2/aflao_rast/base/1_2_yosys.v"
 odb = "build/aflao_rast/results/ihp-sg13g2/aflao_rast/base/6_final.odb"
 gds = "build/aflao_rast/results/ihp-sg13g2/aflao_rast/base/6_final.gds"
 
+# The kit's extra rule decks are left out, as signoff's release bar does for a design of over
+# 10,000 cells.
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["constraints/aflao_rast.func.sdc"]
@@ -25,9 +30,9 @@ model = ["tb/rm_ihpsg13_2p_1024x32_model.sv"]
 
 [[macro]]
 name = "rast_channel"
-lef = "build/rast_channel/results/ihp-sg13g2/rast_channel/base/rast_channel.lef"
-gds = "build/rast_channel/results/ihp-sg13g2/rast_channel/base/6_final.gds"
-lib = { slow = "build/rast_channel/results/ihp-sg13g2/rast_channel/base/rast_channel_slow.lib", typical = "build/rast_channel/results/ihp-sg13g2/rast_channel/base/rast_channel_typ.lib", fast = "build/rast_channel/results/ihp-sg13g2/rast_channel/base/rast_channel_fast.lib" }
+lef = "build/rast_channel/results/ihp-sg13g2/rast_channel/eco/rast_channel.lef"
+gds = "build/rast_channel/results/ihp-sg13g2/rast_channel/eco/6_final.gds"
+lib = { slow = "build/rast_channel/results/ihp-sg13g2/rast_channel/eco/rast_channel_slow.lib", typical = "build/rast_channel/results/ihp-sg13g2/rast_channel/eco/rast_channel_typ.lib", fast = "build/rast_channel/results/ihp-sg13g2/rast_channel/eco/rast_channel_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

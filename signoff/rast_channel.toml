@@ -2,10 +2,21 @@ include = "signoff/rast_channel.limits.toml"
 design = "designs/rast_channel.json"
 patience = 4
 
+# The routed layout is the ECO variant. The base variant is read once, with
+# -D layout=build/rast_channel/results/ihp-sg13g2/rast_channel/base, for the extraction that the
+# ECO repairs against.
+[vars]
+layout = "build/rast_channel/results/ihp-sg13g2/rast_channel/eco"
+
 [files]
 synth = "build/rast_channel/results/ihp-sg13g2/rast_channel/base/1_2_yosys.v"
-odb = "build/rast_channel/results/ihp-sg13g2/rast_channel/base/6_final.odb"
-gds = "build/rast_channel/results/ihp-sg13g2/rast_channel/base/6_final.gds"
+odb = "$layout/6_final.odb"
+gds = "$layout/6_final.gds"
+
+# The kit's extra rule decks are left out, as signoff's release bar does for a block of over
+# 10,000 cells: on this partition three of them ran for more than 50 minutes each.
+[decks]
+extra_rules = false
 
 [[mode]]
 name = "func"

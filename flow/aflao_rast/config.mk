@@ -12,7 +12,8 @@ export SDC_FILE = $(CONSTRAINTS_DIR)/aflao_rast.flow.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 10000
 
 # partition abstract, one Liberty view per corner
-PARTITION_DIR = $(PROJECT_ROOT)/build/rast_channel/results/ihp-sg13g2/rast_channel/base
+# flow/flow.mk passes the folder of the views it wrote; the ECO variant is the hand-off.
+PARTITION_DIR ?= $(PROJECT_ROOT)/build/rast_channel/results/ihp-sg13g2/rast_channel/eco
 export ADDITIONAL_LEFS = $(PARTITION_DIR)/rast_channel.lef
 export ADDITIONAL_SLOW_LIBS = $(PARTITION_DIR)/rast_channel_slow.lib
 export ADDITIONAL_TYP_LIBS = $(PARTITION_DIR)/rast_channel_typ.lib

@@ -7,7 +7,8 @@ export CTS_BUF_DISTANCE = 200
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC_FILE = $(SDC_FILE)
 export POST_CTS_TCL = $(FLOW_DIR)/common/post_cts.tcl
-export HOLD_SLACK_MARGIN = 0.05
+# At 0.05 ns the flow's estimate left hold misses of up to 0.13 ns at sign-off's extraction.
+export HOLD_SLACK_MARGIN = 0.1
 
 # routing and finishing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/rast_channel/global_route.tcl

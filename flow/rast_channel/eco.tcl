@@ -30,56 +30,31 @@ remove_fillers
 global_route -start_incremental
 
 # clock fanout
-# The tree builder left a leaf driver over the kit's fanout limit of 8, so its loads
-# are split by position into groups of 8, each behind a buffer of its own. This is
-# done in odb, because the names of the tree's nets carry escaped separators.
-set clock_buffer [[ord::get_db] findMaster sg13g2_buf_16]
-foreach net [$block getNets] {
-  set loads {}
-  set driver NULL
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isOutputSignal]} {
-      set driver $inst
-    } elseif {[$iterm isInputSignal] && [[$inst getMaster] getType] ne "CORE_ANTENNACELL"} {
-      lassign [$inst getLocation] x y
-      lappend loads [list $x $y $iterm]
-    }
-  }
-  if {$driver eq "NULL" || ![string match *clkbuf* [$driver getName]] || [llength $loads] <= 8} continue
+source $::env(FLOW_DIR)/common/clock_fanout.tcl
+split_clock_fanout 8
 
-  set loads [lsort -integer -index 1 [lsort -integer -index 0 $loads]]
-  set group_count [expr {([llength $loads] + 7) / 8}]
-  for {set group 0} {$group < $group_count} {incr group} {
-    set members [lrange $loads [expr {$group * 8}] [expr {$group * 8 + 7}]]
-    set x 0
-    set y 0
-    foreach member $members {
-      incr x [lindex $member 0]
-      incr y [lindex $member 1]
-    }
-    set name "[$driver getName]_split$group"
-    set buffer [odb::dbInst_create $block $clock_buffer $name]
-    set branch [odb::dbNet_create $block "${name}_net"]
-    $branch setSigType CLOCK
-    $buffer setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $branch
-    foreach member $members {
-      set iterm [lindex $member 2]
-      $iterm disconnect
-      $iterm connect $branch
-    }
-  }
-  puts "eco: clock net [$net getName] split into $group_count groups"
-}
-global_connect
-
-repair_design
-repair_timing -setup -setup_margin 0.05
+# A first round without design margins and with a setup margin of 0.05 ns left three port
+# buffers at 322 fF against 300 and one port path 0.008 ns short at sign-off, where the
+# slow corner reads 1.12 times the extracted capacitance.
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0.15
 repair_timing -hold -hold_margin 0.1
+
+# Cells that kept their master and place are locked while the new and resized ones are
+# legalised, so that only those move and only their nets are routed again.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED" &&
+      [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # The router keeps existing wires, so every net on a new, resized or moved cell
@@ -106,8 +81,11 @@ puts "eco: [dict size $touched] nets rerouted"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 set route_arguments [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
 detailed_route {*}$route_arguments
-if {[repair_antennas]} {
+set antenna_rounds 0
+while {[check_antennas] && $antenna_rounds < 3} {
+  repair_antennas
   detailed_route {*}$route_arguments
+  incr antenna_rounds
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 

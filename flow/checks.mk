@@ -1,0 +1,109 @@
+# post-layout checks of both levels
+# The inputs default to the routed hand-off. Each can be given on the command line,
+# for example CHECKS_PARTITION_DB=... for another layout of the partition.
+
+# routed levels
+CHECKS_PARTITION_RESULTS ?= build/rast_channel/results/ihp-sg13g2/rast_channel/eco
+CHECKS_TOP_RESULTS ?= build/aflao_rast/results/ihp-sg13g2/aflao_rast/base
+CHECKS_PARTITION_DB ?= $(CHECKS_PARTITION_RESULTS)/6_final.odb
+CHECKS_TOP_DB ?= $(CHECKS_TOP_RESULTS)/6_final.odb
+CHECKS_PARTITION_NETLIST ?= $(CHECKS_PARTITION_RESULTS)/6_final.v
+CHECKS_TOP_NETLIST ?= $(CHECKS_TOP_RESULTS)/6_final.v
+
+# Flat timing reads the sign-off run's exports, because the flow's 6_final.v leaves
+# out the antenna diodes that the extracted nets still reach.
+CHECKS_SIGNOFF ?= build/signoff
+CHECKS_FLAT_PARTITION_NETLIST ?= $(CHECKS_SIGNOFF)/rast_channel/layout/final.v
+CHECKS_FLAT_PARTITION_PARASITICS ?= $(CHECKS_SIGNOFF)/rast_channel/parasitics
+CHECKS_FLAT_TOP_NETLIST ?= $(CHECKS_SIGNOFF)/aflao_rast/layout/final.v
+CHECKS_FLAT_TOP_PARASITICS ?= $(CHECKS_SIGNOFF)/aflao_rast/parasitics
+
+CHECKS_OUT ?= build/checks
+CHECKS_BAD_OUT ?= build/checks_bad
+
+flat_inputs = FLAT_TOP_NETLIST=$(CHECKS_FLAT_TOP_NETLIST) FLAT_TOP_PARASITICS=$(CHECKS_FLAT_TOP_PARASITICS) \
+  FLAT_PARTITION_NETLIST=$(CHECKS_FLAT_PARTITION_NETLIST) FLAT_PARTITION_PARASITICS=$(CHECKS_FLAT_PARTITION_PARASITICS)
+
+# $(1) check, $(2) command, $(3) sed script that picks the summary out of the check's log
+# A check's outcome is its exit status. The log lines only make the summary readable.
+check_step = start=$$SECONDS; \
+  if ( $(2) ) >$(CHECKS_OUT)/$(1).log 2>&1; then result=PASS; else result=FAIL; failed=$$((failed + 1)); fi; \
+  detail=$$(sed -nE $(3) $(CHECKS_OUT)/$(1).log | head -4 | paste -sd ';' | sed 's/;/; /g'); \
+  echo "check $(1) $$result $$((SECONDS - start)) s: $${detail:-no summary, see $(CHECKS_OUT)/$(1).log}" \
+    | tee -a $(CHECKS_OUT)/summary.txt;
+
+flat_summary = 's/^flat_timing mode=\S+ corner=\S+ (.*)/\1/p'
+hold_summary = -e 's/^hold_buffers level=(\S+) .*ratio=(\S+) result=(\S+)/\1 \2 \3/p' -e 's/^hold_buffers: FAIL \((.*)\)/\1/p'
+scan_summary = -e 's/^scan_report level=(\S+) chains=(\S+) scan_flops=(\S+) longest=(\S+) shortest=(\S+) failures=(\S+)/\1 chains \2 flops \3 lengths \5..\4 failures \6/p' \
+  -e 's/^  (chain .*)/\1/p'
+shift_summary = -e 's/^scan_shift: (.*)/\1/p' -e 's/^SHIFT chain .* FAIL.*/&/p' -e 's/^SHIFT RESULT (.*)/\1/p'
+
+hold_command = HOLD_REPORTS=$(CHECKS_OUT)/hold_buffers HOLD_PARTITION_DB=$(CHECKS_PARTITION_DB) \
+  HOLD_TOP_DB=$(CHECKS_TOP_DB) scripts/hold_buffers.sh
+scan_command = SCAN_REPORTS=$(CHECKS_OUT)/scan_report SCAN_PARTITION_DB=$(CHECKS_PARTITION_DB) \
+  SCAN_TOP_DB=$(CHECKS_TOP_DB) scripts/scan_report.sh
+shift_command = SCAN_SHIFT_BUILD=$(CHECKS_OUT)/scan_shift SCAN_SHIFT_CHAINS=$(CHECKS_OUT)/scan_report/$(1).chains \
+  scripts/scan_shift.sh $(1) $(2)
+
+# The checks run one after the other, since each tool takes four threads. A failed
+# check does not stop the others.
+.PHONY: checks
+checks:
+	mkdir -p $(CHECKS_OUT)
+	: >$(CHECKS_OUT)/summary.txt
+	@failed=0; \
+	for mode in func bist shift; do \
+	  for corner in slow fast; do \
+	    $(call check_step,flat_timing.$$mode.$$corner,$(flat_inputs) FLAT_REPORTS=$(CHECKS_OUT)/flat_timing \
+	      FLAT_CORNERS=$$corner scripts/flat_timing.sh $$mode,$(flat_summary)) \
+	  done; \
+	done; \
+	$(call check_step,hold_buffers,$(hold_command),$(hold_summary)) \
+	$(call check_step,scan_report,$(scan_command),$(scan_summary)) \
+	$(call check_step,scan_shift.rast_channel,$(call shift_command,rast_channel,$(CHECKS_PARTITION_NETLIST)),$(shift_summary)) \
+	$(call check_step,scan_shift.aflao_rast,$(call shift_command,aflao_rast,$(CHECKS_TOP_NETLIST) $(CHECKS_PARTITION_NETLIST)),$(shift_summary)) \
+	echo "checks: $$failed failed, summary in $(CHECKS_OUT)/summary.txt"; \
+	test $$failed -eq 0
+
+# bad inputs
+# A case passes only when its check fails and the log names the expected reason, so
+# a check that stops for a missing file or a tool error does not count.
+# $(1) case, $(2) command, $(3) extended regular expression the log must match
+expect_failure = start=$$SECONDS; \
+  if ( $(2) ) >$(CHECKS_BAD_OUT)/$(1).log 2>&1; then \
+    echo "bad input $(1): FAIL, the check passed"; failed=$$((failed + 1)); \
+  elif reason=$$(grep -m1 -E $(3) $(CHECKS_BAD_OUT)/$(1).log); then \
+    echo "bad input $(1): failed as expected ($$((SECONDS - start)) s): $$reason"; \
+  else \
+    echo "bad input $(1): FAIL, the check failed for another reason, see $(CHECKS_BAD_OUT)/$(1).log"; \
+    failed=$$((failed + 1)); \
+  fi;
+
+cases = tests/cases
+flat_case = $(flat_inputs) FLAT_REPORTS=$(CHECKS_BAD_OUT)/$(1) FLAT_CORNERS=slow
+tight_reason = 'result=FAIL reason=(.*,)?setup(,|$$)'
+unlinked_reason = 'result=FAIL reason=(.*,)?unlinked_instances=[0-9]+(,|$$)'
+latency_reason = 'result=FAIL reason=(.*,)?latency,(.*,)?skew(,|$$)'
+heavy_reason = '^hold_buffers level=rast_channel .*result=FAIL'
+cut_report_reason = '^  chain 1 broken: '
+cut_shift_reason = '^SHIFT chain 1 length 3 FAIL'
+
+.PHONY: checks-bad-input
+checks-bad-input:
+	mkdir -p $(CHECKS_BAD_OUT)
+	@failed=0; \
+	$(call expect_failure,flat_timing_tight,$(call flat_case,flat_timing_tight) \
+	  FLAT_CONSTRAINTS=$(cases)/flat_timing_tight scripts/flat_timing.sh func,$(tight_reason)) \
+	$(call expect_failure,flat_timing_unlinked,$(call flat_case,flat_timing_unlinked) \
+	  FLAT_PARTITION_NETLIST=$(cases)/flat_timing_unlinked/rast_channel.v scripts/flat_timing.sh func,$(unlinked_reason)) \
+	$(call expect_failure,clock_tree_latency,$(call flat_case,clock_tree_latency) \
+	  env $$(cat $(cases)/clock_tree_latency/limits.env) scripts/flat_timing.sh func,$(latency_reason)) \
+	$(call expect_failure,hold_buffers_heavy,HOLD_DB=$(cases)/hold_buffers_heavy/rast_channel.v \
+	  HOLD_REPORTS=$(CHECKS_BAD_OUT)/hold_buffers_heavy openroad -no_init -no_splash -threads 4 -exit scripts/hold_buffers.tcl,$(heavy_reason)) \
+	$(call expect_failure,scan_chain_cut.report,SCAN_DB=$(cases)/scan_chain_cut/rast_channel.v \
+	  SCAN_REPORTS=$(CHECKS_BAD_OUT)/scan_chain_cut openroad -no_init -no_splash -threads 4 -exit scripts/scan_report.tcl,$(cut_report_reason)) \
+	$(call expect_failure,scan_chain_cut.shift,SCAN_SHIFT_BUILD=$(CHECKS_BAD_OUT)/scan_shift \
+	  SCAN_SHIFT_CHAINS=$(cases)/scan_chain_cut/rast_channel.chains \
+	  scripts/scan_shift.sh rast_channel $(cases)/scan_chain_cut/rast_channel.v,$(cut_shift_reason)) \
+	echo "checks-bad-input: $$failed cases did not fail as required"; \
+	test $$failed -eq 0
