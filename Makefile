@@ -54,19 +54,27 @@ ci-early-top:
 ci-floorplan-channel: check-floorplan-rast_channel
 
 # hand-off views
-# The partition's routed layout is its ECO variant; the top has no ECO stage.
-handoff_results = build/$(1)/results/ihp-sg13g2/$(1)/$(if $(filter rast_channel,$(1)),eco,base)
-
 .PHONY: views
 views: rast_channel-abstract aflao_rast-abstract
 	mkdir -p $(HANDOFF)
 	for level in $(LEVELS); do \
-	  results=$$(if [ $$level = rast_channel ]; then echo $(call handoff_results,rast_channel); \
-	    else echo $(call handoff_results,aflao_rast); fi); \
+	  results=build/$$level/results/ihp-sg13g2/$$level/$$(if [ $$level = rast_channel ]; then \
+	    echo $(rast_channel_HANDOFF); else echo $(aflao_rast_HANDOFF); fi); \
 	  for view in gds v spef; do cp $$results/6_final.$$view $(HANDOFF)/$$level.$$view || exit 1; done; \
 	  cp $$results/$$level.lef $$results/$${level}_slow.lib $$results/$${level}_typ.lib $$results/$${level}_fast.lib \
 	    $(HANDOFF)/ || exit 1; \
 	  for mode in func bist shift; do cp constraints/$$level.$$mode.sdc $(HANDOFF)/ || exit 1; done; \
+	done
+
+# layout pictures of the routed levels, committed under runs/pictures
+.PHONY: pictures
+pictures:
+	mkdir -p build/pictures
+	for level in $(LEVELS); do \
+	  variant=$$(if [ $$level = rast_channel ]; then echo $(rast_channel_HANDOFF); else echo $(aflao_rast_HANDOFF); fi); \
+	  PICTURE_DB=build/$$level/results/ihp-sg13g2/$$level/$$variant/6_final.odb PICTURE_BOXES=build/pictures/$$level.boxes \
+	    openroad -no_init -no_splash -exit scripts/layout_boxes.tcl >build/pictures/$$level.log 2>&1 || exit 1; \
+	  $${PYTHON_EXE:-python3} scripts/layout_picture.py build/pictures/$$level.boxes runs/pictures/$${level}_routed.png || exit 1; \
 	done
 
 # full sign-off of both levels and the project's own checks

@@ -3,8 +3,8 @@
 # for example CHECKS_PARTITION_DB=... for another layout of the partition.
 
 # routed levels
-CHECKS_PARTITION_RESULTS ?= build/rast_channel/results/ihp-sg13g2/rast_channel/eco
-CHECKS_TOP_RESULTS ?= build/aflao_rast/results/ihp-sg13g2/aflao_rast/base
+CHECKS_PARTITION_RESULTS ?= build/rast_channel/results/ihp-sg13g2/rast_channel/eco2
+CHECKS_TOP_RESULTS ?= build/aflao_rast/results/ihp-sg13g2/aflao_rast/eco
 CHECKS_PARTITION_DB ?= $(CHECKS_PARTITION_RESULTS)/6_final.odb
 CHECKS_TOP_DB ?= $(CHECKS_TOP_RESULTS)/6_final.odb
 CHECKS_PARTITION_NETLIST ?= $(CHECKS_PARTITION_RESULTS)/6_final.v
@@ -45,6 +45,12 @@ scan_command = SCAN_REPORTS=$(CHECKS_OUT)/scan_report SCAN_PARTITION_DB=$(CHECKS
 shift_command = SCAN_SHIFT_BUILD=$(CHECKS_OUT)/scan_shift SCAN_SHIFT_CHAINS=$(CHECKS_OUT)/scan_report/$(1).chains \
   scripts/scan_shift.sh $(1) $(2)
 
+# outline, utilization, channels, pins and scan, measured on the routed database
+floorplan_command = timeout 900 $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/$(1) $(FLOW_ARGUMENTS) $($(1)_ARGUMENTS) \
+  run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_routed CHECK_ODB=$(CURDIR)/$(2)
+floorplan_summary = -e 's/^(FAIL .*)/\1/p' -e 's/^check_floorplan: (.*)/\1/p'
+
 # The checks run one after the other, since each tool takes four threads. A failed
 # check does not stop the others.
 .PHONY: checks
@@ -62,6 +68,8 @@ checks:
 	$(call check_step,scan_report,$(scan_command),$(scan_summary)) \
 	$(call check_step,scan_shift.rast_channel,$(call shift_command,rast_channel,$(CHECKS_PARTITION_NETLIST)),$(shift_summary)) \
 	$(call check_step,scan_shift.aflao_rast,$(call shift_command,aflao_rast,$(CHECKS_TOP_NETLIST) $(CHECKS_PARTITION_NETLIST)),$(shift_summary)) \
+	$(call check_step,floorplan.rast_channel,$(call floorplan_command,rast_channel,$(CHECKS_PARTITION_DB)),$(floorplan_summary)) \
+	$(call check_step,floorplan.aflao_rast,$(call floorplan_command,aflao_rast,$(CHECKS_TOP_DB)),$(floorplan_summary)) \
 	echo "checks: $$failed failed, summary in $(CHECKS_OUT)/summary.txt"; \
 	test $$failed -eq 0
 

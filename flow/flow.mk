@@ -17,18 +17,25 @@ place_hooks = scan_stitch pins
 cts_hooks = clock_trunk post_cts clock_fanout
 route_hooks = global_route
 
+# the routed variant of each level that is handed off
+rast_channel_HANDOFF = eco2
+aflao_rast_HANDOFF = eco
+
 # Abstract of the partition read by the top. ABSTRACT_SOURCE names the stage it is
 # written from: 6_final for the hand-off, taken from the ECO variant, or 3_place or
 # 4_cts of the base variant for a trial of the top.
 RAST_ABSTRACT_SOURCE ?= 6_final
-RAST_ABSTRACT_VARIANT = $(if $(filter 6_final,$(RAST_ABSTRACT_SOURCE)),eco,base)
-RAST_ABSTRACT_STAGE = $(patsubst 3_place,place,$(patsubst 4_cts,cts,$(patsubst 6_final,eco,$(RAST_ABSTRACT_SOURCE))))
+RAST_ABSTRACT_VARIANT = $(if $(filter 6_final,$(RAST_ABSTRACT_SOURCE)),$(rast_channel_HANDOFF),base)
+RAST_ABSTRACT_STAGE = $(patsubst 3_place,place,$(patsubst 4_cts,cts,$(patsubst 6_final,$(rast_channel_HANDOFF),$(RAST_ABSTRACT_SOURCE))))
 RAST_ABSTRACT_DIR = build/rast_channel/results/ihp-sg13g2/rast_channel/$(RAST_ABSTRACT_VARIANT)
 RAST_ABSTRACT = $(addprefix $(RAST_ABSTRACT_DIR)/,rast_channel.lef rast_channel_slow.lib rast_channel_fast.lib)
 
 # per-level make arguments: the top reads the partition's views from the abstract's folder
 rast_channel_ARGUMENTS =
 aflao_rast_ARGUMENTS = PARTITION_DIR=$(CURDIR)/$(RAST_ABSTRACT_DIR)
+
+# the partition's GDS is merged into the top's at the finish stage
+aflao_rast_FINISH_INPUTS = $(RAST_ABSTRACT_DIR)/6_final.gds
 
 # $(1) level, $(2) stage, $(3) ORFS targets, $(4) inputs, $(5) prerequisite targets,
 # $(6) the stage's database
@@ -51,7 +58,7 @@ $(eval $(call flow_stage,$(1),cts,do-cts,\
 $(eval $(call flow_stage,$(1),route,do-route,\
   $(call FLOW_RESULTS,$(1))/4_cts.odb $(call backend_settings,$(1)) $(call hooks,$(1),$(route_hooks)),$(1)-cts,5_route.odb))
 $(eval $(call flow_stage,$(1),finish,do-finish do-gds,\
-  $(call FLOW_RESULTS,$(1))/5_route.odb $(call backend_settings,$(1)),$(1)-route,6_final.gds))
+  $(call FLOW_RESULTS,$(1))/5_route.odb $(call backend_settings,$(1)) $($(1)_FINISH_INPUTS),$(1)-route,6_final.gds))
 
 .PHONY: check-floorplan-$(1)
 check-floorplan-$(1): $(1)-place
@@ -81,34 +88,49 @@ $(1)-abstract: $(4)
 endef
 
 $(eval $(call level_abstract,rast_channel,$(RAST_ABSTRACT_VARIANT),$(RAST_ABSTRACT_SOURCE),rast_channel-$(RAST_ABSTRACT_STAGE)))
-$(eval $(call level_abstract,aflao_rast,base,6_final,aflao_rast-finish))
+$(eval $(call level_abstract,aflao_rast,$(aflao_rast_HANDOFF),6_final,aflao_rast-$(aflao_rast_HANDOFF)))
 
-# ECO on the routed partition
-# sign-off's own extraction of the base layout, read by the ECO so that it repairs the
-# slack that sign-off reports
-RAST_EXTRACT = build/signoff/rast_channel_extract
-.PHONY: rast_channel-extract
-rast_channel-extract: rast_channel-finish
-	flow/stamp.sh rast_channel_extract $(RAST_EXTRACT)/parasitics/fast_1p32V_m40C.spef \
-	  "signoff run signoff/rast_channel.toml -D layout=$(call FLOW_RESULTS,rast_channel) --only parasitics -j $(FLOW_CORES) --out $(RAST_EXTRACT)" \
-	  $(call FLOW_RESULTS,rast_channel)/6_final.odb signoff/rast_channel.toml signoff/rast_channel.limits.toml
+# ECO on the routed levels
+# Sign-off's own extraction of the base layout is read by the ECO, so that it repairs the
+# slack that sign-off reports. The repair is written as the variant eco, so the base
+# results stay as they are. $(1) level
+define level_eco
+.PHONY: $(1)-$(4)
+$(1)-$(4): $(5)
+	flow/stamp.sh $(1)_$(4) build/signoff/$(1)_$(4)/parasitics/fast_1p32V_m40C.spef \
+	  "signoff run signoff/$(1).toml -D $($(1)_LAYOUT_VAR)=build/$(1)/results/ihp-sg13g2/$(1)/$(2) --only parasitics -j $(FLOW_CORES) --out build/signoff/$(1)_$(4)" \
+	  build/$(1)/results/ihp-sg13g2/$(1)/$(2)/6_final.odb signoff/$(1).toml signoff/$(1).limits.toml
 
-# The repair is written as the variant eco, so the base results stay as they are.
-RAST_ECO_RESULTS = build/rast_channel/results/ihp-sg13g2/rast_channel/eco
-.PHONY: rast_channel-eco
-rast_channel-eco: rast_channel-extract
-	mkdir -p $(RAST_ECO_RESULTS)
+.PHONY: $(1)-$(3)
+$(1)-$(3): $(1)-$(4)
+	mkdir -p build/$(1)/results/ihp-sg13g2/$(1)/$(3)
 	for suffix in odb sdc; do \
-	  cmp -s $(call FLOW_RESULTS,rast_channel)/6_final.$$suffix $(RAST_ECO_RESULTS)/6_0_routed.$$suffix || \
-	    cp $(call FLOW_RESULTS,rast_channel)/6_final.$$suffix $(RAST_ECO_RESULTS)/6_0_routed.$$suffix || exit 1; \
+	  cmp -s build/$(1)/results/ihp-sg13g2/$(1)/$(2)/6_final.$$$$suffix build/$(1)/results/ihp-sg13g2/$(1)/$(3)/6_0_routed.$$$$suffix || \
+	    cp build/$(1)/results/ihp-sg13g2/$(1)/$(2)/6_final.$$$$suffix build/$(1)/results/ihp-sg13g2/$(1)/$(3)/6_0_routed.$$$$suffix || exit 1; \
 	done
-	cmp -s $(call FLOW_RESULTS,rast_channel)/6_final.sdc $(RAST_ECO_RESULTS)/5_route.sdc || \
-	  cp $(call FLOW_RESULTS,rast_channel)/6_final.sdc $(RAST_ECO_RESULTS)/5_route.sdc
-	$(FLOW_RUN) rast_channel eco $(RAST_ECO_RESULTS)/6_final.gds "run do-6_final.sdc do-6_report do-gds" \
-	  "$(FLOW_ARGUMENTS) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/rast_channel/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	    ECO_SPEF_SLOW=$(CURDIR)/$(RAST_EXTRACT)/parasitics/slow_1p08V_125C.spef ECO_SPEF_FAST=$(CURDIR)/$(RAST_EXTRACT)/parasitics/fast_1p32V_m40C.spef" \
-	  $(RAST_ECO_RESULTS)/6_0_routed.odb $(RAST_EXTRACT)/parasitics/slow_1p08V_125C.spef $(RAST_EXTRACT)/parasitics/fast_1p32V_m40C.spef \
-	  $(call backend_settings,rast_channel) flow/rast_channel/eco.tcl flow/common/clock_fanout.tcl
+	cmp -s build/$(1)/results/ihp-sg13g2/$(1)/$(2)/6_final.sdc build/$(1)/results/ihp-sg13g2/$(1)/$(3)/5_route.sdc || \
+	  cp build/$(1)/results/ihp-sg13g2/$(1)/$(2)/6_final.sdc build/$(1)/results/ihp-sg13g2/$(1)/$(3)/5_route.sdc
+	$(FLOW_RUN) $(1) $(3) build/$(1)/results/ihp-sg13g2/$(1)/$(3)/6_final.gds "run do-6_final.sdc do-6_report do-gds" \
+	  "$(strip $(FLOW_ARGUMENTS) $($(1)_ARGUMENTS)) FLOW_VARIANT=$(3) RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	    ECO_SPEF_SLOW=$(CURDIR)/build/signoff/$(1)_$(4)/parasitics/slow_1p08V_125C.spef \
+	    ECO_SPEF_FAST=$(CURDIR)/build/signoff/$(1)_$(4)/parasitics/fast_1p32V_m40C.spef" \
+	  build/$(1)/results/ihp-sg13g2/$(1)/$(3)/6_0_routed.odb \
+	  build/signoff/$(1)_$(4)/parasitics/slow_1p08V_125C.spef build/signoff/$(1)_$(4)/parasitics/fast_1p32V_m40C.spef \
+	  $(call backend_settings,$(1)) flow/common/eco.tcl flow/common/clock_fanout.tcl $($(1)_ECO_INPUTS)
+endef
+
+# the configuration's variable that names the layout's folder
+rast_channel_LAYOUT_VAR = layout
+aflao_rast_LAYOUT_VAR = top
+# the top is timed against the partition's views and merged with its GDS
+aflao_rast_ECO_INPUTS = $(RAST_ABSTRACT) $(RAST_ABSTRACT_DIR)/6_final.gds
+
+# $(1) level, $(2) variant repaired, $(3) variant written, $(4) extraction, $(5) its prerequisite
+# The partition takes a second round, against the extraction of the first: delay cells that
+# the first round added on long port wires cost setup that only the new extraction shows.
+$(eval $(call level_eco,rast_channel,base,eco,extract,rast_channel-finish))
+$(eval $(call level_eco,rast_channel,eco,eco2,extract_eco,rast_channel-eco))
+$(eval $(call level_eco,aflao_rast,base,eco,extract,aflao_rast-finish))
 
 .PHONY: flow-place
 flow-place: rast_channel-place aflao_rast-place

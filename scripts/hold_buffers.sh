@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
 # usage: scripts/hold_buffers.sh
 # Measures the partition, then the top, which counts the partition once per copy.
-# HOLD_PARTITION_DB and HOLD_TOP_DB replace each level's 6_final.odb (the partition's
-# ECO variant, the top's base variant).
+# HOLD_PARTITION_DB and HOLD_TOP_DB replace each level's 6_final.odb of its last
+# ECO round.
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)

@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
 # usage: scripts/scan_report.sh
 # Traces the partition's chains, then the top's, whose balance covers both levels.
-# SCAN_PARTITION_DB and SCAN_TOP_DB replace each level's 6_final.odb (the partition's
-# ECO variant, the top's base variant).
+# SCAN_PARTITION_DB and SCAN_TOP_DB replace each level's 6_final.odb of its last
+# ECO round.
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)

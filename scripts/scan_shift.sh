@@ -2,8 +2,8 @@
 # usage: scripts/scan_shift.sh LEVEL [NETLIST...]
 # LEVEL is rast_channel or aflao_rast. The chain lengths come from scan_report's
 # table (SCAN_SHIFT_CHAINS, default build/scan_report/LEVEL.chains). The netlists
-# default to each level's 6_final.v, the partition's from its ECO variant, and the
-# top's run reads both levels.
+# default to each level's 6_final.v of its last ECO round, and the top's run reads
+# both levels.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -12,9 +12,9 @@ cd "$root"
 level=${1:?usage: scripts/scan_shift.sh LEVEL [NETLIST...]}
 shift
 results() {
-  local variant=base
+  local variant=eco
   if [ "$1" = rast_channel ]; then
-    variant=eco
+    variant=eco2
   fi
   echo "build/$1/results/ihp-sg13g2/$1/$variant/6_final.v"
 }

@@ -2,10 +2,17 @@ include = "signoff/aflao_rast.limits.toml"
 design = "designs/aflao_rast.json"
 patience = 6
 
+# folders of the top's routed layout (its ECO variant, the synthesized netlist is read from
+# the base variant's folder) and of the partition's hand-off (its GDS, LEF and a Liberty view
+# per corner)
+[vars]
+top = "build/aflao_rast/results/ihp-sg13g2/aflao_rast/eco"
+partition = "build/rast_channel/results/ihp-sg13g2/rast_channel/eco2"
+
 [files]
 synth = "build/aflao_rast/results/ihp-sg13g2/aflao_rast/base/1_2_yosys.v"
-odb = "build/aflao_rast/results/ihp-sg13g2/aflao_rast/base/6_final.odb"
-gds = "build/aflao_rast/results/ihp-sg13g2/aflao_rast/base/6_final.gds"
+odb = "$top/6_final.odb"
+gds = "$top/6_final.gds"
 
 # The kit's extra rule decks are left out, as signoff's release bar does for a design of over
 # 10,000 cells.
@@ -30,9 +37,9 @@ model = ["tb/rm_ihpsg13_2p_1024x32_model.sv"]
 
 [[macro]]
 name = "rast_channel"
-lef = "build/rast_channel/results/ihp-sg13g2/rast_channel/eco/rast_channel.lef"
-gds = "build/rast_channel/results/ihp-sg13g2/rast_channel/eco/6_final.gds"
-lib = { slow = "build/rast_channel/results/ihp-sg13g2/rast_channel/eco/rast_channel_slow.lib", typical = "build/rast_channel/results/ihp-sg13g2/rast_channel/eco/rast_channel_typ.lib", fast = "build/rast_channel/results/ihp-sg13g2/rast_channel/eco/rast_channel_fast.lib" }
+lef = "$partition/rast_channel.lef"
+gds = "$partition/6_final.gds"
+lib = { slow = "$partition/rast_channel_slow.lib", typical = "$partition/rast_channel_typ.lib", fast = "$partition/rast_channel_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

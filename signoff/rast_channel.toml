@@ -2,11 +2,10 @@ include = "signoff/rast_channel.limits.toml"
 design = "designs/rast_channel.json"
 patience = 4
 
-# The routed layout is the ECO variant. The base variant is read once, with
-# -D layout=build/rast_channel/results/ihp-sg13g2/rast_channel/base, for the extraction that the
-# ECO repairs against.
+# The routed layout is the second ECO round's variant. The flow reads the base and first-round
+# variants through -D layout=FOLDER, for the extraction that each ECO round repairs against.
 [vars]
-layout = "build/rast_channel/results/ihp-sg13g2/rast_channel/eco"
+layout = "build/rast_channel/results/ihp-sg13g2/rast_channel/eco2"
 
 [files]
 synth = "build/rast_channel/results/ihp-sg13g2/rast_channel/base/1_2_yosys.v"

@@ -35,10 +35,12 @@ split_clock_fanout 8
 
 # A first round without design margins and with a setup margin of 0.05 ns left three port
 # buffers at 322 fF against 300 and one port path 0.008 ns short at sign-off, where the
-# slow corner reads 1.12 times the extracted capacitance.
+# slow corner reads 1.12 times the extracted capacitance. Hold repair keeps the same setup
+# margin, since a delay cell that it added on the mbist_a_op[0] port path, judged at zero
+# margin on estimated wires, cost that path 0.05 ns at sign-off.
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.15
-repair_timing -hold -hold_margin 0.1
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0.15
 
 # Cells that kept their master and place are locked while the new and resized ones are
 # legalised, so that only those move and only their nets are routed again.
