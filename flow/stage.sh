@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # usage: flow/stage.sh LEVEL STAGE OUTPUT "ORFS TARGETS" "MAKE ARGUMENTS" INPUT...
 # Runs the ORFS targets of one stage unless its output exists and the content of its
-# inputs matches the stamp of the last successful run.
+# inputs matches the stamp of the last successful run. A SPEF's date line is left out
+# of its digest.
 set -euo pipefail
 
 level=$1
@@ -28,7 +29,12 @@ fi
 digest=$( {
   echo "targets: $targets"
   echo "arguments: $arguments"
-  sha256sum "$@"
+  for input in "$@"; do
+    case $input in
+      *.spef) echo "$(grep -v '^\*DATE' "$input" | sha256sum | cut -d' ' -f1)  $input" ;;
+      *) sha256sum "$input" ;;
+    esac
+  done
 } | sha256sum | cut -d' ' -f1)
 
 if [ -f "$output" ] && [ -f "$stamps/$stage.sha256" ] && [ "$(cat "$stamps/$stage.sha256")" = "$digest" ]; then

@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # usage: flow/stamp.sh NAME OUTPUT "COMMAND" INPUT...
 # Runs COMMAND in bash unless OUTPUT exists and the content of the inputs and the command
-# match the stamp of the last successful run (build/stamps/NAME.sha256).
+# match the stamp of the last successful run (build/stamps/NAME.sha256). A SPEF's date
+# line is left out of its digest.
 set -euo pipefail
 
 name=$1
@@ -21,7 +22,12 @@ done
 
 digest=$( {
   echo "command: $command"
-  sha256sum "$@"
+  for input in "$@"; do
+    case $input in
+      *.spef) echo "$(grep -v '^\*DATE' "$input" | sha256sum | cut -d' ' -f1)  $input" ;;
+      *) sha256sum "$input" ;;
+    esac
+  done
 } | sha256sum | cut -d' ' -f1)
 
 if [ -f "$output" ] && [ -f "$stamps/$name.sha256" ] && [ "$(cat "$stamps/$name.sha256")" = "$digest" ]; then
