@@ -1,0 +1,18 @@
+name,figure,value
+rast_channel,bench_dropped_samples,0
+rast_channel,bench_mbist_cycles,10263
+rast_channel,bench_plane_columns_per_cycle,2
+rast_channel,bench_readout_cycles,8192
+rast_channel,cell_area_um2,580817
+rast_channel,core_area_um2,2.83065e+06
+rast_channel,die_area_um2,2.88313e+06
+rast_channel,excepted_endpoints,1620
+rast_channel,exceptions,10
+rast_channel,hold_slack_ns,0.100867
+rast_channel,max_delays_ns,25
+rast_channel,period_ns,10
+rast_channel,power_mw,48.2538
+rast_channel,setup_slack_ns,0.166549
+rast_channel,synth_cells,24586
+rast_channel,timed_endpoints,32674
+rast_channel,wire_length_um,1.49203e+06
