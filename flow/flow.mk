@@ -111,7 +111,7 @@ $(1)-$(3): $(1)-$(4)
 	cmp -s build/$(1)/results/ihp-sg13g2/$(1)/$(2)/6_final.sdc build/$(1)/results/ihp-sg13g2/$(1)/$(3)/5_route.sdc || \
 	  cp build/$(1)/results/ihp-sg13g2/$(1)/$(2)/6_final.sdc build/$(1)/results/ihp-sg13g2/$(1)/$(3)/5_route.sdc
 	$(FLOW_RUN) $(1) $(3) build/$(1)/results/ihp-sg13g2/$(1)/$(3)/6_final.gds "run do-6_final.sdc do-6_report do-gds" \
-	  "$(strip $(FLOW_ARGUMENTS) $($(1)_ARGUMENTS)) FLOW_VARIANT=$(3) RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  "$(strip $(FLOW_ARGUMENTS) $($(1)_ARGUMENTS) $($(1)_ECO_ARGUMENTS)) FLOW_VARIANT=$(3) RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	    ECO_SPEF_SLOW=$(CURDIR)/build/signoff/$(1)_$(4)/parasitics/slow_1p08V_125C.spef \
 	    ECO_SPEF_FAST=$(CURDIR)/build/signoff/$(1)_$(4)/parasitics/fast_1p32V_m40C.spef" \
 	  build/$(1)/results/ihp-sg13g2/$(1)/$(3)/6_0_routed.odb \
@@ -124,6 +124,8 @@ rast_channel_LAYOUT_VAR = layout
 aflao_rast_LAYOUT_VAR = top
 # the top is timed against the partition's views and merged with its GDS
 aflao_rast_ECO_INPUTS = $(RAST_ABSTRACT) $(RAST_ABSTRACT_DIR)/6_final.gds
+# trunk nets are routed again in full (flow/common/eco.tcl)
+aflao_rast_ECO_ARGUMENTS = ECO_REROUTE_RULED_NETS=1
 
 # $(1) level, $(2) variant repaired, $(3) variant written, $(4) extraction, $(5) its prerequisite
 # The partition takes a second round, against the extraction of the first: delay cells that

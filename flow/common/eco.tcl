@@ -74,6 +74,16 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# On the top, the router's repair around the ECO's cells left the clock port's trunk net
+# without its first segment (an open at the clk pin), so nets with a non-default rule are
+# routed again in full there.
+if {[info exists ::env(ECO_REROUTE_RULED_NETS)] && $::env(ECO_REROUTE_RULED_NETS)} {
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
