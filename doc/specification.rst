@@ -885,7 +885,7 @@ only. The west and east edge margins are about 40 um for pin escape routes, and 
 about 50 um as extra horizontal routing corridors. With the partition die of 2,071.68 by 1,391.04 um from the
 first synthesis, a spine of 275 um and channels of 45.36 um (a whole number of rows), the die is
 2 x 2,071.68 + 275 + 2 x 40 = 4,498.36 um wide and 2 x 1,391.04 + 45.36 + 2 x 50 = 2,927.44 um tall, about 4.5
-by 2.9 mm. It is entered in the limits at RTL freeze.
+by 2.9 mm. The outline is fixed from RTL freeze on.
 
 Pins and corridors
 ~~~~~~~~~~~~~~~~~~
@@ -1045,3 +1045,13 @@ Each model was seen to fail on a seeded fault in a scratch copy, and each counte
      - a main hit on word 0 waits, the readout passes it and all beats go out, and the hit lands after the
        readout
      - ``test=backpressure`` and ``test=slow_timebase`` (updates and read-and-clear on the same words)
+
+
+RTL freeze
+----------
+
+The RTL is frozen at commit d485a6a. Both levels were routed and repaired on that RTL, and ``signoff`` ran
+on each. The misses that these runs found called for no RTL change: each was addressed in the flow, the
+constraints or the ECO stages, and those still open are listed in signoff/pending. A later RTL change needs a reason from a report, a review finding or a failing test, and
+is recorded with that reason in the run records.
+

@@ -4,7 +4,7 @@
 
 # routed levels
 CHECKS_PARTITION_RESULTS ?= build/rast_channel/results/ihp-sg13g2/rast_channel/eco2
-CHECKS_TOP_RESULTS ?= build/aflao_rast/results/ihp-sg13g2/aflao_rast/eco
+CHECKS_TOP_RESULTS ?= build/aflao_rast/results/ihp-sg13g2/aflao_rast/eco2
 CHECKS_PARTITION_DB ?= $(CHECKS_PARTITION_RESULTS)/6_final.odb
 CHECKS_TOP_DB ?= $(CHECKS_TOP_RESULTS)/6_final.odb
 CHECKS_PARTITION_NETLIST ?= $(CHECKS_PARTITION_RESULTS)/6_final.v

@@ -19,7 +19,7 @@ route_hooks = global_route
 
 # the routed variant of each level that is handed off
 rast_channel_HANDOFF = eco2
-aflao_rast_HANDOFF = eco
+aflao_rast_HANDOFF = eco2
 
 # Abstract of the partition read by the top. ABSTRACT_SOURCE names the stage it is
 # written from: 6_final for the hand-off, taken from the ECO variant, or 3_place or
@@ -124,15 +124,19 @@ rast_channel_LAYOUT_VAR = layout
 aflao_rast_LAYOUT_VAR = top
 # the top is timed against the partition's views and merged with its GDS
 aflao_rast_ECO_INPUTS = $(RAST_ABSTRACT) $(RAST_ABSTRACT_DIR)/6_final.gds
-# trunk nets are routed again in full (flow/common/eco.tcl)
-aflao_rast_ECO_ARGUMENTS = ECO_REROUTE_RULED_NETS=1
+# trunk nets are routed again in full, and port buffers over their limit sized up
+# (flow/common/eco.tcl)
+aflao_rast_ECO_ARGUMENTS = ECO_REROUTE_RULED_NETS=1 ECO_SIZE_PORT_BUFFERS=1
 
 # $(1) level, $(2) variant repaired, $(3) variant written, $(4) extraction, $(5) its prerequisite
-# The partition takes a second round, against the extraction of the first: delay cells that
-# the first round added on long port wires cost setup that only the new extraction shows.
+# Each level takes a second round, against the extraction of the first: in the partition,
+# delay cells that the first round added on long port wires cost setup that only the new
+# extraction showed, and at the top five ro_data port buffers stayed over their capacitance
+# limit.
 $(eval $(call level_eco,rast_channel,base,eco,extract,rast_channel-finish))
 $(eval $(call level_eco,rast_channel,eco,eco2,extract_eco,rast_channel-eco))
 $(eval $(call level_eco,aflao_rast,base,eco,extract,aflao_rast-finish))
+$(eval $(call level_eco,aflao_rast,eco,eco2,extract_eco,aflao_rast-eco))
 
 .PHONY: flow-place
 flow-place: rast_channel-place aflao_rast-place

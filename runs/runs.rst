@@ -117,3 +117,69 @@ before the clock tree. Area is standard-cell area without macros. A dash means t
      - 0 router markers; kit DRC deck not run
      - -
      - r05_top_route
+   * - route 2 (base)
+     - ``rast_channel``
+     - d485a6a, flow 38b3cce
+     - GDS, 8 threads
+     - -0.49 (flow, ``rst_n`` bound only)
+     - -1.58
+     - -0.004 (flow)
+     - 0
+     - 0 router markers
+     - 576,707
+     - r06_channel_eco
+   * - ECO round 1
+     - ``rast_channel``
+     - d485a6a, flow 38b3cce
+     - GDS, full sign-off
+     - -0.050 (sign-off, one port path)
+     - -0.05
+     - +0.092
+     - -
+     - main, back-end and well decks clean; LVS clean
+     - 580,494
+     - r06_channel_eco
+   * - ECO round 2
+     - ``rast_channel``
+     - d485a6a, flow 38b3cce
+     - GDS, SIGNOFF PASS
+     - +0.167 (sign-off)
+     - 0
+     - +0.101
+     - -
+     - clean
+     - 580,817
+     - r06_channel_eco
+   * - route 2 (base)
+     - ``aflao_rast``
+     - d485a6a, flow 38b3cce
+     - GDS, trial sign-off without drc
+     - +0.444 (sign-off)
+     - 0
+     - +0.110
+     - 0
+     - 0 router markers; 32 port buffers over capacitance, 1 antenna net
+     - 236,090
+     - r07_top_signoff
+   * - ECO round 1
+     - ``aflao_rast``
+     - d485a6a, flow b17a38a
+     - GDS, full sign-off
+     - met (sign-off)
+     - 0
+     - met
+     - -
+     - LVS clean; 5 port buffers over capacitance
+     - -
+     - r07_top_signoff
+   * - ECO round 2
+     - ``aflao_rast``
+     - d485a6a, flow b17a38a
+     - GDS, electrical and slack only
+     - +0.660 (sign-off)
+     - 0
+     - +0.150
+     - -
+     - 3 port buffers over capacitance
+     - -
+     - r07_top_signoff

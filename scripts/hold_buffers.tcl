@@ -8,7 +8,7 @@ proc setting {name default} {
 }
 
 set level [setting HOLD_LEVEL rast_channel]
-set database [setting HOLD_DB $root/build/$level/results/ihp-sg13g2/$level/[expr {$level eq "rast_channel" ? "eco2" : "eco"}]/6_final.odb]
+set database [setting HOLD_DB $root/build/$level/results/ihp-sg13g2/$level/eco2/6_final.odb]
 set reports [setting HOLD_REPORTS $root/build/hold_buffers]
 set limit_pct [setting HOLD_LIMIT_PCT 10.0]
 set partition_master rast_channel

@@ -8,7 +8,7 @@ proc setting {name default} {
 }
 
 set level [setting SCAN_LEVEL rast_channel]
-set database [setting SCAN_DB $root/build/$level/results/ihp-sg13g2/$level/[expr {$level eq "rast_channel" ? "eco2" : "eco"}]/6_final.odb]
+set database [setting SCAN_DB $root/build/$level/results/ihp-sg13g2/$level/eco2/6_final.odb]
 set reports [setting SCAN_REPORTS $root/build/scan_report]
 set max_length [setting SCAN_MAX_LENGTH 500]
 set balance_pct [setting SCAN_BALANCE_PCT 10.0]

@@ -11,13 +11,7 @@ cd "$root"
 
 level=${1:?usage: scripts/scan_shift.sh LEVEL [NETLIST...]}
 shift
-results() {
-  local variant=eco
-  if [ "$1" = rast_channel ]; then
-    variant=eco2
-  fi
-  echo "build/$1/results/ihp-sg13g2/$1/$variant/6_final.v"
-}
+results() { echo "build/$1/results/ihp-sg13g2/$1/eco2/6_final.v"; }
 if [ $# -gt 0 ]; then
   netlists=("$@")
 elif [ "$level" = aflao_rast ]; then

@@ -2,11 +2,11 @@ include = "signoff/aflao_rast.limits.toml"
 design = "designs/aflao_rast.json"
 patience = 6
 
-# folders of the top's routed layout (its ECO variant, the synthesized netlist is read from
-# the base variant's folder) and of the partition's hand-off (its GDS, LEF and a Liberty view
+# folders of the top's routed layout (its second ECO round; the synthesized netlist is read
+# from the base variant's folder) and of the partition's hand-off (its GDS, LEF and a Liberty view
 # per corner)
 [vars]
-top = "build/aflao_rast/results/ihp-sg13g2/aflao_rast/eco"
+top = "build/aflao_rast/results/ihp-sg13g2/aflao_rast/eco2"
 partition = "build/rast_channel/results/ihp-sg13g2/rast_channel/eco2"
 
 [files]
