@@ -39,3 +39,74 @@ the east edge. The flow's report after detailed routing read them at 610 to 630 
 600 at nominal extraction, so the slew and capacitance margins at global route did not reach them. The
 ECO stage of the partition (flow/common/eco.tcl) now also runs on the top, against sign-off's extraction
 of the routed top, with its repair margins of 20% and the antenna loop.
+
+ECO rounds
+----------
+
+The first round of the top's ECO left the ``clk`` port net without its first Metal3 segment, an open at
+the pin: the router had repaired around the new cells and kept the rest of that non-default-rule net,
+and the flow's own extraction then wrote the net with no connection (``STA-1670`` on reading its SPEF).
+At the top the ECO now destroys the wires of every net with a non-default rule, so that the trunk is
+routed again from its guides. A full sign-off run on that round (flow commit b17a38a) passed 29 checks,
+DRC, LVS and the levels check against the signed-off partition among them, and failed only electrical:
+five ``ro_data`` port buffers at up to 706 fF against 600.
+
+``repair_design`` judges the wires of the nets that it changes by wire load models (``EST-0027``), so
+its own result looked clean while the extraction did not. The ECO therefore reads the capacitance report
+on the extracted design before ``repair_design``, and swaps every output-port driver over its limit for a
+buffer two sizes larger, reading the report again after each swap, since it lists only the worst pins.
+The top takes two rounds, like the partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first round
+     - second round
+   * - port buffers sized up
+     - 23
+     - 3
+   * - buffers inserted by repair_design
+     - 19
+     - 4
+   * - hold delay cells added
+     - 18
+     - 1
+   * - nets routed again
+     - 154
+     - 46
+   * - setup / hold WNS, flow report (ns)
+     - +0.608 / +0.149
+     - +0.536 / +0.149
+   * - capacitance pins over, sign-off slow corner
+     - -
+     - 3 (641, 603 and 323 fF)
+
+Sign-off
+--------
+
+``signoff run signoff/aflao_rast.toml -j 8 --record`` on the second round (flow commit 630332a). It ran
+with a blanket pending row for the top that had to go, so electrical is a plain failure in that run; the
+row ``aflao_rast:electrical`` now holds its figures. 29 checks pass, DRC (1,917 s), LVS, levels, goals,
+bench, coverage and mutants among them. Setup (+0.386 ns) and hold (+0.150 ns) pass in every mode and
+corner, and capacitance still fails at the slow corner on three pins::
+
+    output2012/X    600.0 fF limit   641.2 fF   (ro_data port buffer)
+    output1992/X    600.0 fF limit   602.8 fF   (ro_data port buffer)
+    hold3637/X      300.0 fF limit   322.8 fF   (hold delay cell)
+
+``output2012`` was under its limit when the second round read the extraction and crossed it once its
+neighbours' wires were routed again. ``output1992`` already stood at its limit (-0.00 pF in the ECO's
+report) and was left alone: the sizing loop stops as soon as the pins that the report lists are not port
+drivers, and at that point it listed a hold cell (``hold3620``). ``hold3637`` is a delay cell that the
+flow put on an acquisition input before the ECO. The next round needs the loop to go on past pins that
+it does not size, a margin on the sizing, and the same treatment for delay cells.
+
+Project checks
+--------------
+
+``make checks`` on the second-round layouts of both levels, with the sign-off runs' netlist exports and
+SPEF (the partition's four copies read with ``read_spef -path``). One line per check as printed, shortened:
+
+::
+

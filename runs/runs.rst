@@ -183,3 +183,14 @@ before the clock tree. Area is standard-cell area without macros. A dash means t
      - 3 port buffers over capacitance
      - -
      - r07_top_signoff
+   * - ECO rounds 1 and 2, port buffers sized
+     - ``aflao_rast``
+     - d485a6a, flow 630332a
+     - GDS, full sign-off
+     - met (sign-off, every mode and corner)
+     - 0
+     - met
+     - -
+     - 3 pins over capacitance (641, 603, 323 fF); other checks below
+     - 237,057 (flow)
+     - r07_top_signoff

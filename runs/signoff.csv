@@ -3,7 +3,7 @@ aflao_rast,bench_dropped_samples,0
 aflao_rast,bench_mbist_cycles,10263
 aflao_rast,bench_plane_columns_per_cycle,2
 aflao_rast,bench_readout_cycles,8192
-aflao_rast,cell_area_um2,236754
+aflao_rast,cell_area_um2,237057
 aflao_rast,core_area_um2,1.31093e+07
 aflao_rast,die_area_um2,1.31743e+07
 aflao_rast,excepted_endpoints,472
@@ -11,11 +11,11 @@ aflao_rast,exceptions,10
 aflao_rast,hold_slack_ns,0.150202
 aflao_rast,max_delays_ns,25
 aflao_rast,period_ns,10
-aflao_rast,power_mw,212.504
-aflao_rast,setup_slack_ns,0.658845
+aflao_rast,power_mw,212.516
+aflao_rast,setup_slack_ns,0.386356
 aflao_rast,synth_cells,8504
 aflao_rast,timed_endpoints,14127
-aflao_rast,wire_length_um,1.55981e+06
+aflao_rast,wire_length_um,1.56069e+06
 rast_channel,bench_dropped_samples,0
 rast_channel,bench_mbist_cycles,10263
 rast_channel,bench_plane_columns_per_cycle,2
