@@ -110,3 +110,19 @@ SPEF (the partition's four copies read with ``read_spef -path``). One line per c
 
 ::
 
+  check flat_timing.func.slow PASS 164 s: partitions=4 unannotated=0 setup_wns=0.300 setup_tns=0.000 hold_wns=0.235 boundary_setup=7.514 boundary_hold=1.360 clock_sinks=20897 latency_max=3.781 skew=0.
+  check flat_timing.func.fast PASS 149 s: partitions=4 unannotated=0 setup_wns=2.529 setup_tns=0.000 hold_wns=0.067 boundary_setup=8.833 boundary_hold=0.454 clock_sinks=20897 latency_max=1.741 skew=0.
+  check flat_timing.bist.slow PASS 127 s: partitions=4 unannotated=0 setup_wns=0.300 setup_tns=0.000 hold_wns=0.235 boundary_setup=7.514 boundary_hold=1.360 clock_sinks=20897 latency_max=3.781 skew=0.
+  check flat_timing.bist.fast PASS 146 s: partitions=4 unannotated=0 setup_wns=2.529 setup_tns=0.000 hold_wns=0.067 boundary_setup=8.833 boundary_hold=0.454 clock_sinks=20897 latency_max=1.741 skew=0.
+  check flat_timing.shift.slow PASS 144 s: partitions=4 unannotated=0 setup_wns=13.656 setup_tns=0.000 hold_wns=0.235 boundary_setup=13.656 boundary_hold=1.084 clock_sinks=20897 latency_max=3.781 skew
+  check flat_timing.shift.fast PASS 157 s: partitions=4 unannotated=0 setup_wns=17.511 setup_tns=0.000 hold_wns=0.067 boundary_setup=17.511 boundary_hold=0.348 clock_sinks=20897 latency_max=1.741 skew
+  check hold_buffers PASS 12 s: rast_channel 4.86% PASS; aflao_rast 0.42% PASS; design 4.46% PASS
+  check scan_report PASS 17 s: rast_channel chains 10 flops 4716 lengths 471..472 failures 0; aflao_rast chains 44 flops 1969 lengths 471..493 failures 0
+  check scan_shift.rast_channel PASS 357 s: PASS 10 chains
+  check scan_shift.aflao_rast PASS 597 s: PASS 44 chains
+  check floorplan.rast_channel PASS 29 s: all items passed
+  check floorplan.aflao_rast PASS 17 s: all items passed
+
+``make checks-bad-input`` was run on the earlier routed layouts (the first partition base and the top's
+scratch run), where each of the six bad inputs in tests/cases failed for its stated reason; it has not
+been run again on these layouts.
