@@ -60,8 +60,6 @@ Weaknesses found and not yet removed:
   enable. The check passes its bar, but each survivor still needs a test (runs/r06_channel_eco.rst lists
   them as printed).
 * flow/common/eco.tcl changed after the partition's two ECO rounds ran, in code that runs at the top only (`ECO_REROUTE_RULED_NETS`, `ECO_SIZE_PORT_BUFFERS`), so `make` will run those rounds again. A rerun of the first round with an unchanged script gave a byte-identical database, but the rerun with the current script has not been done.
-* `make checks-bad-input` was last run on the earlier routed layouts, where each bad input failed for its
-  stated reason; it has not been run on these layouts.
 * The ECO's port-buffer sizing stops as soon as the capacitance report's listed pins are not port drivers, which left `output1992` at its limit (runs/r07_top_signoff.rst).
 
 The figures of the last full sign-off runs are recorded in runs/signoff.csv.
@@ -94,7 +92,7 @@ Commands
 | `make` | builds both levels to GDS, through both ECO stages, and the hand-off views in build/handoff/ (GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode) |
 | `make signoff` | everything `make` builds, then `signoff` at both levels and the project's own checks |
 | `make checks` | the project's own post-layout checks on the routed levels: flat timing with clock insertion and skew, hold-buffer area, scan chains and scan shift, floorplan |
-| `make checks-bad-input` | runs each of those checks on its bad input in tests/cases and passes only if each fails for its stated reason |
+| `make checks-bad-input` | runs each of those checks on its bad input in tests/cases and passes only if each fails for its stated reason (all six did on the layouts above) |
 | `make pictures` | the layout pictures in runs/pictures from the routed databases |
 | `make bench` | the testbench on the RTL through `signoff --only lock,design,bench` |
 | `make model` | the Murphi models of the bank pipeline and the readout messages (outside CI) |
