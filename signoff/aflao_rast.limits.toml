@@ -64,3 +64,8 @@ max = 11000.0
 [[goal]]
 figure = "bench_readout_cycles"
 max = 8192.0
+
+# outline fixed at RTL freeze: four partitions, spine, channels and edge margins
+[[goal]]
+figure = "die_area_um2"
+max = 13180000.0

@@ -20,3 +20,8 @@ name = ["clk"]
 modes = ["func", "bist"]
 period_ns = 10.0
 uncertainty_ns = [0.05, 0.3]
+
+# outline fixed at RTL freeze: 3:2 at 52% starting utilization with the macros
+[[goal]]
+figure = "die_area_um2"
+max = 2890000.0
