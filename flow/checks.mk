@@ -95,6 +95,7 @@ latency_reason = 'result=FAIL reason=(.*,)?latency,(.*,)?skew(,|$$)'
 heavy_reason = '^hold_buffers level=rast_channel .*result=FAIL'
 cut_report_reason = '^  chain 1 broken: '
 cut_shift_reason = '^SHIFT chain 1 length 3 FAIL'
+scan_en_reason = 'result=FAIL reason=(.*,)?scan_en_untimed(,|$$)'
 
 .PHONY: checks-bad-input
 checks-bad-input:
@@ -102,6 +103,8 @@ checks-bad-input:
 	@failed=0; \
 	$(call expect_failure,flat_timing_tight,$(call flat_case,flat_timing_tight) \
 	  FLAT_CONSTRAINTS=$(cases)/flat_timing_tight scripts/flat_timing.sh func,$(tight_reason)) \
+	$(call expect_failure,flat_timing_scan_en_held,$(call flat_case,flat_timing_scan_en_held) \
+	  FLAT_CONSTRAINTS=$(cases)/flat_timing_scan_en_held scripts/flat_timing.sh shift,$(scan_en_reason)) \
 	$(call expect_failure,flat_timing_unlinked,$(call flat_case,flat_timing_unlinked) \
 	  FLAT_PARTITION_NETLIST=$(cases)/flat_timing_unlinked/rast_channel.v scripts/flat_timing.sh func,$(unlinked_reason)) \
 	$(call expect_failure,clock_tree_latency,$(call flat_case,clock_tree_latency) \

@@ -201,6 +201,21 @@ foreach {side name} {max setup min hold} {
     > $reports/boundary_$name.rpt
 }
 
+# scan enable
+# In shift mode scan_en is left free, so its network into every scan flop is timed.
+if {$mode eq "shift"} {
+  foreach {side name} {max setup min hold} {
+    set ends [find_timing_paths -path_delay $side -from [get_ports scan_en] -group_path_count 1]
+    if {![llength $ends]} {
+      lappend failures scan_en_untimed
+      continue
+    }
+    lappend summary [format scan_en_$name=%.3f [get_property [lindex $ends 0] slack]]
+    report_checks -path_delay $side -from [get_ports scan_en] -format full_clock_expanded \
+      -fields {slew cap input_pins fanout} -digits 3 > $reports/scan_en_$name.rpt
+  }
+}
+
 # clock insertion delay and skew
 source [file join [file dirname [info script]] clock_tree.tcl]
 
