@@ -14,8 +14,8 @@ backend_settings = $(call settings,$(1)) $(wildcard flow/$(1)/backend.mk flow/$(
 hooks = $(wildcard $(foreach name,$(2),flow/common/$(name).tcl flow/$(1)/$(name).tcl))
 floorplan_hooks = outline macros keepouts tapcell scan_replace pdn make_tracks fastroute
 place_hooks = scan_stitch pins
-cts_hooks = clock_trunk post_cts clock_fanout
-route_hooks = global_route
+cts_hooks = clock_trunk post_cts clock_fanout delay_cells
+route_hooks = global_route post_global_route delay_cells
 
 # the routed variant of each level that is handed off
 rast_channel_HANDOFF = eco2
@@ -116,7 +116,8 @@ $(1)-$(3): $(1)-$(4)
 	    ECO_SPEF_FAST=$(CURDIR)/build/signoff/$(1)_$(4)/parasitics/fast_1p32V_m40C.spef" \
 	  build/$(1)/results/ihp-sg13g2/$(1)/$(3)/6_0_routed.odb \
 	  build/signoff/$(1)_$(4)/parasitics/slow_1p08V_125C.spef build/signoff/$(1)_$(4)/parasitics/fast_1p32V_m40C.spef \
-	  $(call backend_settings,$(1)) flow/common/eco.tcl flow/common/clock_fanout.tcl $($(1)_ECO_INPUTS)
+	  $(call backend_settings,$(1)) flow/common/eco.tcl flow/common/clock_fanout.tcl flow/common/delay_cells.tcl \
+	  $($(1)_ECO_INPUTS)
 endef
 
 # the configuration's variable that names the layout's folder
@@ -124,15 +125,14 @@ rast_channel_LAYOUT_VAR = layout
 aflao_rast_LAYOUT_VAR = top
 # the top is timed against the partition's views and merged with its GDS
 aflao_rast_ECO_INPUTS = $(RAST_ABSTRACT) $(RAST_ABSTRACT_DIR)/6_final.gds
-# trunk nets are routed again in full, and port buffers over their limit sized up
-# (flow/common/eco.tcl)
-aflao_rast_ECO_ARGUMENTS = ECO_REROUTE_RULED_NETS=1 ECO_SIZE_PORT_BUFFERS=1
+# trunk nets are routed again in full (flow/common/eco.tcl)
+aflao_rast_ECO_ARGUMENTS = ECO_REROUTE_RULED_NETS=1
 
 # $(1) level, $(2) variant repaired, $(3) variant written, $(4) extraction, $(5) its prerequisite
 # Each level takes a second round, against the extraction of the first: in the partition,
 # delay cells that the first round added on long port wires cost setup that only the new
-# extraction showed, and at the top five ro_data port buffers stayed over their capacitance
-# limit.
+# extraction showed, and at the top the first round's own repairs were judged on estimated
+# wires only.
 $(eval $(call level_eco,rast_channel,base,eco,extract,rast_channel-finish))
 $(eval $(call level_eco,rast_channel,eco,eco2,extract_eco,rast_channel-eco))
 $(eval $(call level_eco,aflao_rast,base,eco,extract,aflao_rast-finish))

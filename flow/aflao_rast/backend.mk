@@ -7,9 +7,17 @@ export FLOW_SDC_FILE = $(FLOW_DIR)/aflao_rast/backend.sdc
 export POST_CTS_TCL = $(FLOW_DIR)/aflao_rast/post_cts.tcl
 # At 0.05 ns one scan-in path read +0.086 ns at global route and -0.027 ns extracted.
 export HOLD_SLACK_MARGIN = 0.15
+# A delay cell whose sinks lie further than this (um) is moved next to them
+# (flow/common/delay_cells.tcl).
+export DELAY_CELL_REACH = 100
+# Host-link nets run about 2 mm from the spine to the east edge, and acquisition nets
+# cross the corridors, so the tree stage's repair puts repeaters on every net longer than
+# this (um).
+export REPAIR_MAX_WIRE_LENGTH = 600
 
 # routing and finishing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/aflao_rast/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/common/post_global_route.tcl
 # The partitions' rd_data[1] nets to the readout engine, with their edge diodes, ended
 # 10% over the slow corner's transition limit; the repair after global routing aims
 # below the limits by these margins (percent).

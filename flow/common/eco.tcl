@@ -33,36 +33,6 @@ global_route -start_incremental
 source $::env(FLOW_DIR)/common/clock_fanout.tcl
 split_clock_fanout 8
 
-# port buffers
-# At the top, repair_design judged the wires that it touched with wire load models (EST-0027)
-# and left ro_data port buffers over their capacitance limit on long east-edge wires, round
-# after round. There, every output-port driver that the extraction shows over its limit is
-# swapped for a buffer two sizes larger, ahead of that repair and while every net still has
-# its extracted parasitics.
-if {[info exists ::env(ECO_SIZE_PORT_BUFFERS)] && $::env(ECO_SIZE_PORT_BUFFERS)} {
-  set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-  # the report lists only the worst violators, so it is read again after each swap
-  for {set round 0} {$round < 200} {incr round} {
-    with_output_to_variable report report_check_types -max_capacitance -violators -digits 3
-    set swapped 0
-    foreach line [split $report \n] {
-      if {![regexp {^(\S+)/X\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} continue
-      set inst [$block findInst $name]
-      if {$inst eq "NULL"} continue
-      set outputs [lmap iterm [$inst getITerms] {
-        expr {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getBTerms]]}
-      }]
-      set size [lsearch -exact $sizes [[$inst getMaster] getName]]
-      if {1 ni $outputs || $size < 0 || $size >= [llength $sizes] - 1} continue
-      set master [lindex $sizes [expr {min($size + 2, [llength $sizes] - 1)}]]
-      $inst swapMaster [[ord::get_db] findMaster $master]
-      puts "eco: port buffer $name sized to $master"
-      set swapped 1
-    }
-    if {!$swapped} break
-  }
-}
-
 # A first round without design margins and with a setup margin of 0.05 ns left three port
 # buffers at 322 fF against 300 and one port path 0.008 ns short at sign-off, where the
 # slow corner reads 1.12 times the extracted capacitance. Hold repair keeps the same setup
@@ -72,6 +42,19 @@ repair_design -slew_margin 20 -cap_margin 20
 
 repair_timing -setup -setup_margin 0.15
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0.15
+
+# The second round at the top put a delay cell at the driver's end of an acquisition
+# input's corridor net, where it drove 323 fF against its 300 fF limit. New delay cells
+# go next to their sinks, and the nets that they leave are repaired again.
+source $::env(FLOW_DIR)/common/delay_cells.tcl
+set added {}
+foreach name [delay_cell_names] {
+  if {![dict exists $before $name]} {
+    lappend added $name
+  }
+}
+move_delay_cells_to_sinks $added $::env(DELAY_CELL_REACH)
+repair_design -slew_margin 20 -cap_margin 20
 
 # Cells that kept their master and place are locked while the new and resized ones are
 # legalised, so that only those move and only their nets are routed again.

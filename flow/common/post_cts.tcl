@@ -7,6 +7,21 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
 
+# long wires
+# At the top, nets from the spine to the east edge's host-link ports run about 2 mm, and
+# a single driver on such a wire ended over its capacitance limit after extraction.
+# Repeaters go in along every net longer than the level's limit, ahead of timing repair.
+if {[info exists ::env(REPAIR_MAX_WIRE_LENGTH)]} {
+  repair_design -max_wire_length $::env(REPAIR_MAX_WIRE_LENGTH) \
+    -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+}
+
 repair_timing_helper
+
+source $::env(FLOW_DIR)/common/delay_cells.tcl
+move_delay_cells_to_sinks [delay_cell_names] $::env(DELAY_CELL_REACH)
+estimate_parasitics -placement
+repair_design_helper
+
 detailed_placement
 check_placement -verbose

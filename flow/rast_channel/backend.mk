@@ -9,8 +9,12 @@ export FLOW_SDC_FILE = $(SDC_FILE)
 export POST_CTS_TCL = $(FLOW_DIR)/common/post_cts.tcl
 # At 0.05 ns the flow's estimate left hold misses of up to 0.13 ns at sign-off's extraction.
 export HOLD_SLACK_MARGIN = 0.1
+# A delay cell whose sinks lie further than this (um) is moved next to them
+# (flow/common/delay_cells.tcl).
+export DELAY_CELL_REACH = 100
 
 # routing and finishing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/rast_channel/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/common/post_global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
