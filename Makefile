@@ -54,17 +54,48 @@ ci-early-top:
 ci-floorplan-channel: check-floorplan-rast_channel
 
 # hand-off views
+# Each level's views come from its hand-off variant: GDS (the top's with the four
+# partitions merged), LEF abstract, Liberty at three corners, routed netlist, SPEF of
+# every corner that sign-off extracts, the SDC of each mode, and the pin order. The
+# macro, BIST and scan map is generated from both routed netlists and their chains.
+handoff_results = build/$(1)/results/ihp-sg13g2/$(1)/$($(1)_HANDOFF)
+handoff_corners = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+
+# sign-off's own extraction of the hand-off layout, kept while the layout is unchanged
+define level_handoff_extract
+.PHONY: $(1)-extract_handoff
+$(1)-extract_handoff: $(1)-abstract
+	flow/stamp.sh $(1)_extract_handoff build/signoff/$(1)_extract_handoff/parasitics/fast_1p32V_m40C.spef \
+	  "signoff run signoff/$(1).toml -D $($(1)_LAYOUT_VAR)=$(call handoff_results,$(1)) --only parasitics -j $(FLOW_CORES) --out build/signoff/$(1)_extract_handoff" \
+	  $(call handoff_results,$(1))/6_final.odb signoff/$(1).toml signoff/$(1).limits.toml
+endef
+$(eval $(call level_handoff_extract,rast_channel))
+$(eval $(call level_handoff_extract,aflao_rast))
+
 .PHONY: views
-views: rast_channel-abstract aflao_rast-abstract
+views: rast_channel-extract_handoff aflao_rast-extract_handoff
 	mkdir -p $(HANDOFF)
 	for level in $(LEVELS); do \
 	  results=build/$$level/results/ihp-sg13g2/$$level/$$(if [ $$level = rast_channel ]; then \
 	    echo $(rast_channel_HANDOFF); else echo $(aflao_rast_HANDOFF); fi); \
-	  for view in gds v spef; do cp $$results/6_final.$$view $(HANDOFF)/$$level.$$view || exit 1; done; \
+	  for view in gds v; do cp $$results/6_final.$$view $(HANDOFF)/$$level.$$view || exit 1; done; \
 	  cp $$results/$$level.lef $$results/$${level}_slow.lib $$results/$${level}_typ.lib $$results/$${level}_fast.lib \
 	    $(HANDOFF)/ || exit 1; \
+	  for corner in $(handoff_corners); do \
+	    cp build/signoff/$${level}_extract_handoff/parasitics/$$corner.spef $(HANDOFF)/$${level}_$$corner.spef || exit 1; \
+	  done; \
 	  for mode in func bist shift; do cp constraints/$$level.$$mode.sdc $(HANDOFF)/ || exit 1; done; \
+	  PIN_ORDER_LEVEL=$$level PIN_ORDER_DB=$$results/6_final.odb PIN_ORDER_OUT=$(HANDOFF)/$$level.pins \
+	    openroad -no_init -no_splash -threads 2 -exit scripts/pin_order.tcl >build/handoff_pins_$$level.log 2>&1 || exit 1; \
 	done
+	SCAN_REPORTS=$(CURDIR)/build/handoff_scan \
+	  SCAN_PARTITION_DB=$(call handoff_results,rast_channel)/6_final.odb SCAN_TOP_DB=$(call handoff_results,aflao_rast)/6_final.odb \
+	  scripts/scan_report.sh >build/handoff_scan.log 2>&1
+	python3 scripts/macro_map.py --partition-netlist $(call handoff_results,rast_channel)/6_final.v \
+	  --top-netlist $(call handoff_results,aflao_rast)/6_final.v --scan-reports build/handoff_scan \
+	  --out $(HANDOFF)/macro_map.rst
+	cmp -s $(HANDOFF)/macro_map.rst doc/macro_map.inc || \
+	  echo "views: doc/macro_map.inc differs from the map of this build; copy $(HANDOFF)/macro_map.rst there"
 
 # layout pictures of the routed levels, committed under runs/pictures
 .PHONY: pictures
@@ -78,11 +109,21 @@ pictures:
 	done
 
 # full sign-off of both levels and the project's own checks
-# The partition's whole run goes to the default folder, where the top's levels check finds it.
+# The partition's whole run goes to the default folder, where the top's levels check finds
+# it. It needs only the partition's layout, so under make -j it runs beside the top's flow.
+# Each full run writes its figures to runs/signoff.csv.
+SIGNOFF_JOBS ?= 6
+
+.PHONY: signoff-rast_channel
+signoff-rast_channel: rast_channel-abstract
+	signoff run signoff/rast_channel.toml -j $(SIGNOFF_JOBS) --record
+
+.PHONY: signoff-aflao_rast
+signoff-aflao_rast: aflao_rast-abstract signoff-rast_channel
+	signoff run signoff/aflao_rast.toml -j $(SIGNOFF_JOBS) --record
+
 .PHONY: signoff
-signoff: views
-	signoff run signoff/rast_channel.toml -j $(JOBS)
-	signoff run signoff/aflao_rast.toml -j $(JOBS)
+signoff: views signoff-rast_channel signoff-aflao_rast
 	$(MAKE) --no-print-directory checks
 	scripts/four_state.sh
 

@@ -162,6 +162,107 @@ Hand-off views
 Figures that rest on an abstract or a typical-only SRAM model are marked as estimates where they are reported.
 
 
+Pin order
+---------
+
+The pin order of each level is written from its routed database into ``build/handoff/aflao_rast.pins`` and
+``build/handoff/rast_channel.pins``. Each signal pin has one line with its edge, name, layer, the centre of its
+shape (x and y in um), its width along the edge in um and its direction. The lines run north, east, south and
+west, west to east on the north and south edges and south to north on the east and west edges. The supply pins
+are stripes over the core rather than edge pins, so they are given with their layer and number of stripes
+only. Exact pin positions are taken from these files, because they can move with each build.
+
+.. list-table:: ``aflao_rast`` pins by edge
+   :header-rows: 1
+   :widths: 10 34 46 10
+
+   * - Edge
+     - Place
+     - Ports
+     - Pins
+   * - west
+     - southwest corner
+     - ``clk``, ``rst_n``
+     - 2
+   * - west
+     - south margin, under ``u_channel0``
+     - ``acq0_data``, ``acq0_trig``, ``acq0_trig_pos``
+     - 35
+   * - west
+     - west channel, between ``u_channel0`` and ``u_channel1``
+     - ``acq2_*``, ``acq3_*``
+     - 70
+   * - west
+     - north margin, above ``u_channel1``
+     - ``acq1_data``, ``acq1_trig``, ``acq1_trig_pos``
+     - 35
+   * - east
+     - centred on the east channel
+     - ``cmd_*``, ``ro_*``
+     - 102
+   * - south
+     - under the spine
+     - ``scan_in``, ``scan_out``, ``test_mode``, ``scan_en``, ``mbist_*``, ``stat_overflow``,
+       ``stat_cmd_error``
+     - 110
+   * - north
+     - none
+     -
+     - 0
+
+Inside each group the pin placer sets the order, and bits of one bus are not kept in sequence (the
+``scan_in`` and ``scan_out`` bits are interleaved, for example).
+
+Every pin of ``rast_channel`` is on the east edge of its own layout, in five groups from south to north.
+
+.. list-table:: ``rast_channel`` pins, south to north on its own east edge
+   :header-rows: 1
+   :widths: 24 66 10
+
+   * - Group
+     - Ports
+     - Pins
+   * - clock, reset and samples
+     - ``clk``, ``rst_n``, ``smp_trig``, ``smp_trig_pos``, ``smp_data``
+     - 37
+   * - test and scan
+     - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``, ``stat_ready``, ``stat_overflow``
+     - 24
+   * - BIST
+     - ``mbist_*``
+     - 32
+   * - readout
+     - ``rd_*``
+     - 68
+   * - configuration
+     - ``cfg_*``
+     - 36
+
+The top's file also gives each partition instance with its orientation, origin and outline. A pin at (x, y)
+in the partition's own file lies at the following place in the top, where (X, Y) is the instance origin.
+Every copy has its pin edge facing the spine. The groups run north to south in ``u_channel0`` and
+``u_channel2``, and ``u_channel2`` and ``u_channel3`` have their pins on the west side of their outline.
+
+.. list-table:: Partition pins in the top
+   :header-rows: 1
+
+   * - Instance
+     - Orientation
+     - Pin position in the top
+   * - ``u_channel1``
+     - R0
+     - (X + x, Y + y)
+   * - ``u_channel0``
+     - MX
+     - (X + x, Y - y)
+   * - ``u_channel3``
+     - MY
+     - (X - x, Y + y)
+   * - ``u_channel2``
+     - R180
+     - (X - x, Y - y)
+
+
 SRAM, BIST and scan map
 -----------------------
 
@@ -261,3 +362,14 @@ not known yet. They will be filled in after scan insertion.
      - after scan insertion
 
 A failing bank 0 and a fault-free partition both give the code 0. ``mbist_fail[N]`` tells them apart.
+
+
+Macro, BIST and scan map
+------------------------
+
+The map below is generated from the routed netlists of both levels and the traced scan chains, and the fail
+bit and ``mbist_macro`` field of each macro are traced in the netlists from its collar's fail register to the
+top's ports. The chain columns give the partition chains that hold the registers of the collar and of the bank
+pipeline, followed by the top chains through that partition copy.
+
+.. include:: macro_map.inc
