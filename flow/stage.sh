@@ -44,8 +44,10 @@ fi
 
 rm -f "$stamps/$stage.sha256"
 start=$(date +%s)
+# The stage's targets depend on one another, so the flow's make runs them one at a time
+# even under a parallel make of the project.
 # shellcheck disable=SC2086
-make --no-print-directory -f "$FLOW_HOME/Makefile" \
+make --no-print-directory -j 1 -f "$FLOW_HOME/Makefile" \
   DESIGN_CONFIG="$PWD/flow/$level/config.mk" WORK_HOME="$PWD/build/$level" \
   $arguments $targets
 end=$(date +%s)
