@@ -263,109 +263,12 @@ Every copy has its pin edge facing the spine. The groups run north to south in `
      - (X - x, Y - y)
 
 
-SRAM, BIST and scan map
------------------------
-
-Each SRAM is tested by the collar of its own bank, and its BIST result appears as one bit of
-``mbist_fail`` and, when it is the lowest failing bank, as the code in ``mbist_macro``. The scan chain column
-names the chain that holds the collar and the bank pipeline registers around the macro. Those chain numbers are
-not known yet. They will be filled in after scan insertion.
-
-.. list-table:: SRAM instances
-   :header-rows: 1
-   :widths: 30 26 10 14 20
-
-   * - SRAM instance
-     - BIST collar
-     - Fail bit
-     - ``mbist_macro`` code
-     - Scan chain
-   * - ``u_channel0/g_bank[0].u_sram/u_macro``
-     - ``u_channel0/g_bank[0].u_collar``
-     - ``mbist_fail[0]``
-     - ``[1:0]`` = 0
-     - after scan insertion
-   * - ``u_channel0/g_bank[1].u_sram/u_macro``
-     - ``u_channel0/g_bank[1].u_collar``
-     - ``mbist_fail[0]``
-     - ``[1:0]`` = 1
-     - after scan insertion
-   * - ``u_channel0/g_bank[2].u_sram/u_macro``
-     - ``u_channel0/g_bank[2].u_collar``
-     - ``mbist_fail[0]``
-     - ``[1:0]`` = 2
-     - after scan insertion
-   * - ``u_channel0/g_bank[3].u_sram/u_macro``
-     - ``u_channel0/g_bank[3].u_collar``
-     - ``mbist_fail[0]``
-     - ``[1:0]`` = 3
-     - after scan insertion
-   * - ``u_channel1/g_bank[0].u_sram/u_macro``
-     - ``u_channel1/g_bank[0].u_collar``
-     - ``mbist_fail[1]``
-     - ``[3:2]`` = 0
-     - after scan insertion
-   * - ``u_channel1/g_bank[1].u_sram/u_macro``
-     - ``u_channel1/g_bank[1].u_collar``
-     - ``mbist_fail[1]``
-     - ``[3:2]`` = 1
-     - after scan insertion
-   * - ``u_channel1/g_bank[2].u_sram/u_macro``
-     - ``u_channel1/g_bank[2].u_collar``
-     - ``mbist_fail[1]``
-     - ``[3:2]`` = 2
-     - after scan insertion
-   * - ``u_channel1/g_bank[3].u_sram/u_macro``
-     - ``u_channel1/g_bank[3].u_collar``
-     - ``mbist_fail[1]``
-     - ``[3:2]`` = 3
-     - after scan insertion
-   * - ``u_channel2/g_bank[0].u_sram/u_macro``
-     - ``u_channel2/g_bank[0].u_collar``
-     - ``mbist_fail[2]``
-     - ``[5:4]`` = 0
-     - after scan insertion
-   * - ``u_channel2/g_bank[1].u_sram/u_macro``
-     - ``u_channel2/g_bank[1].u_collar``
-     - ``mbist_fail[2]``
-     - ``[5:4]`` = 1
-     - after scan insertion
-   * - ``u_channel2/g_bank[2].u_sram/u_macro``
-     - ``u_channel2/g_bank[2].u_collar``
-     - ``mbist_fail[2]``
-     - ``[5:4]`` = 2
-     - after scan insertion
-   * - ``u_channel2/g_bank[3].u_sram/u_macro``
-     - ``u_channel2/g_bank[3].u_collar``
-     - ``mbist_fail[2]``
-     - ``[5:4]`` = 3
-     - after scan insertion
-   * - ``u_channel3/g_bank[0].u_sram/u_macro``
-     - ``u_channel3/g_bank[0].u_collar``
-     - ``mbist_fail[3]``
-     - ``[7:6]`` = 0
-     - after scan insertion
-   * - ``u_channel3/g_bank[1].u_sram/u_macro``
-     - ``u_channel3/g_bank[1].u_collar``
-     - ``mbist_fail[3]``
-     - ``[7:6]`` = 1
-     - after scan insertion
-   * - ``u_channel3/g_bank[2].u_sram/u_macro``
-     - ``u_channel3/g_bank[2].u_collar``
-     - ``mbist_fail[3]``
-     - ``[7:6]`` = 2
-     - after scan insertion
-   * - ``u_channel3/g_bank[3].u_sram/u_macro``
-     - ``u_channel3/g_bank[3].u_collar``
-     - ``mbist_fail[3]``
-     - ``[7:6]`` = 3
-     - after scan insertion
-
-A failing bank 0 and a fault-free partition both give the code 0. ``mbist_fail[N]`` tells them apart.
-
-
 Macro, BIST and scan map
 ------------------------
+
+Each SRAM is tested by the collar of its own bank. Its BIST result appears as one bit of ``mbist_fail`` and,
+when it is the lowest failing bank of its partition, as the code in ``mbist_macro``. A failing bank 0 and a
+fault-free partition both give the code 0, and ``mbist_fail[N]`` tells them apart.
 
 The map below is generated from the routed netlists of both levels and the traced scan chains, and the fail
 bit and ``mbist_macro`` field of each macro are traced in the netlists from its collar's fail register to the

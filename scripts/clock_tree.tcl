@@ -75,6 +75,35 @@ dict for {group values} $groups {
   puts $report [format "%-12s %7d %9.3f %9.3f %9.3f %9.3f" $group [llength $values] $low $mean $high \
     [expr {$high - $low}]]
 }
+set all_values [lmap entry $latencies {lindex $entry 1}]
+puts $report [format "%-12s %7d %9.3f %9.3f %9.3f %9.3f" all [llength $all_values] \
+  [lindex $earliest 1] [expr {[tcl::mathop::+ {*}$all_values] / [llength $all_values]}] $latency_max $skew]
+
+# partition trees from their own clk pin
+# A partition's port budgets count from the mean arrival at its own sinks, measured
+# from its clk pin, which is what its views assume. A hierarchical pin has no arrival
+# of its own, so the earliest cell input on the partition's clk net stands in for it.
+puts $report ""
+puts $report [format "%-12s %9s %9s %9s" partition clk_pin mean inside]
+foreach instance $partitions {
+  set name [get_full_name $instance]
+  set pin_arrival ""
+  foreach pin [get_pins -of_objects [get_nets $name/clk]] {
+    if {[string first $name/ [get_full_name $pin]] != 0 || [get_property $pin direction] ne "input"} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} continue
+    if {$pin_arrival eq "" || $arrival < $pin_arrival} {
+      set pin_arrival $arrival
+    }
+  }
+  if {$pin_arrival eq "" || abs($pin_arrival) > 1e6} {
+    lappend failures partition_clock_pin
+    continue
+  }
+  set values [dict get $groups $name]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  puts $report [format "%-12s %9.3f %9.3f %9.3f" $name $pin_arrival $mean [expr {$mean - $pin_arrival}]]
+}
 puts $report ""
 puts $report "latest sinks"
 foreach entry [lreverse [lrange $latencies end-[expr {$pin_count - 1}] end]] {

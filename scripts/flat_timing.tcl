@@ -53,6 +53,8 @@ set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set libraries [dict create \
   slow [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
           $kit/sg13g2_sram/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_slow_1p08V_125C.lib] \
+  typ [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+          $kit/sg13g2_sram/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_typ_1p20V_25C.lib] \
   fast [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
           $kit/sg13g2_sram/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_fast_1p32V_m55C.lib]]
 if {![dict exists $libraries $corner]} {
@@ -64,7 +66,7 @@ if {$mode ni {func bist shift}} {
 
 # A parasitics folder holds the sign-off run's file per corner. A single SPEF file
 # given instead is read at every corner.
-set extraction [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
+set extraction [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
 foreach {name folder} [list top_spef $top_parasitics partition_spef $partition_parasitics] {
   set $name [expr {[file isfile $folder] ? $folder : "$folder/$extraction.spef"}]
 }
