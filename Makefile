@@ -22,6 +22,11 @@ bench:
 mutants:
 	signoff run signoff/aflao_rast.toml --only mutants -j $(JOBS) --out build/mutants/aflao_rast
 
+# the bist and workload tests on the whole design's routed netlists (top and partition)
+.PHONY: netlist-bench
+netlist-bench:
+	scripts/netlist_bench.sh bist workload
+
 .PHONY: model
 model:
 	scripts/run_models.sh
