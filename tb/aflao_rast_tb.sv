@@ -581,6 +581,20 @@ module aflao_rast_tb;
     test_mode = 1'b0;
     release_reset();
     wait_ready();
+
+    // reset into BIST while the banks are busy, at four phases of the bank cycle
+    for (int phase = 0; phase < 4; phase++) begin
+      configure(4'hF, make_settings(32'h0002_0000, 32'h0002_0000, 0, 2, 16'h0100, 32));
+      for (int ch = 0; ch < CHANNELS; ch++) start_triggers(ch, 512, ch);
+      wait_cycles(300 + phase);
+      apply_reset(1);
+      stop_triggers();
+      release_reset();
+      wait_cycles(40);
+      apply_reset(0);
+      release_reset();
+      wait_ready();
+    end
   endtask
 
   task automatic bad_packet(int kind);
@@ -799,6 +813,24 @@ module aflao_rast_tb;
     manual_trigger[3].push_back(4 * (cycle + 10) + 1024);
     wait_cycles(500);
     stop_triggers();
+    wait_idle();
+
+    // a write while a commit waits for the drain stays in the shadow set
+    configure(4'b0001, make_settings(32'h0004_0000, 32'h0004_0000, 0, 0, 16'h0100, 32));
+    manual_trigger[0].push_back(4 * (cycle + 10));
+    wait_cycles(60);
+    data = '{32'h0000_00C0, 32'h0000_0018};
+    send(write_packet(4'b0001, 5, data));
+    send(commit_packet(4'b0001));
+    wait_sent();
+    if (model.commit_done(4'b0001)) fail("commit completed before the drain");
+    data = '{32'h0000_0300, 32'h0000_0040};
+    send(write_packet(4'b0001, 5, data));
+    wait_commit(4'b0001);
+    wait_cycles(20);
+    manual_trigger[0].push_back(4 * (cycle + 10));
+    manual_trigger[0].push_back(4 * (cycle + 10) + 1024);
+    wait_cycles(600);
     wait_idle();
     readout();
   endtask
