@@ -131,6 +131,7 @@ signoff-aflao_rast: aflao_rast-abstract signoff-rast_channel
 signoff: views signoff-rast_channel signoff-aflao_rast
 	$(MAKE) --no-print-directory checks
 	scripts/four_state.sh
+	scripts/netlist_bench.sh bist workload
 
 .PHONY: clean
 clean:

@@ -64,6 +64,8 @@ checks:
 	      FLAT_CORNERS=$$corner scripts/flat_timing.sh $$mode,$(flat_summary)) \
 	  done; \
 	done; \
+	$(call check_step,flat_timing.func.typ,$(flat_inputs) FLAT_REPORTS=$(CHECKS_OUT)/flat_timing \
+	  FLAT_CORNERS=typ scripts/flat_timing.sh func,$(flat_summary)) \
 	$(call check_step,hold_buffers,$(hold_command),$(hold_summary)) \
 	$(call check_step,scan_report,$(scan_command),$(scan_summary)) \
 	$(call check_step,scan_shift.rast_channel,$(call shift_command,rast_channel,$(CHECKS_PARTITION_NETLIST)),$(shift_summary)) \
