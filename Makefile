@@ -102,7 +102,7 @@ views: rast_channel-extract_handoff aflao_rast-extract_handoff
 	cmp -s $(HANDOFF)/macro_map.rst doc/macro_map.inc || \
 	  echo "views: doc/macro_map.inc differs from the map of this build; copy $(HANDOFF)/macro_map.rst there"
 
-# layout pictures of the routed levels, committed under runs/pictures
+# layout pictures of the routed levels, and of the top with the partitions drawn in, committed under runs/pictures
 .PHONY: pictures
 pictures:
 	mkdir -p build/pictures
@@ -112,6 +112,9 @@ pictures:
 	    openroad -no_init -no_splash -exit scripts/layout_boxes.tcl >build/pictures/$$level.log 2>&1 || exit 1; \
 	  $${PYTHON_EXE:-python3} scripts/layout_picture.py build/pictures/$$level.boxes runs/pictures/$${level}_routed.png || exit 1; \
 	done
+	PICTURE_DB=$(call handoff_results,aflao_rast)/6_final.odb PICTURE_PARTITION_DB=$(call handoff_results,rast_channel)/6_final.odb \
+	  PICTURE_BOXES=build/pictures/merged.boxes openroad -no_init -no_splash -exit scripts/layout_boxes.tcl >build/pictures/merged.log 2>&1
+	$${PYTHON_EXE:-python3} scripts/layout_picture.py build/pictures/merged.boxes runs/pictures/aflao_rast_merged.png
 
 # full sign-off of both levels and the project's own checks
 # The partition's whole run goes to the default folder, where the top's levels check finds
