@@ -27,6 +27,11 @@ mutants:
 netlist-bench:
 	scripts/netlist_bench.sh bist workload
 
+# formal proofs that four partition mutants change no output; each bad-input variant must fail
+.PHONY: mutant-proofs
+mutant-proofs:
+	scripts/mutant_proofs.sh
+
 .PHONY: model
 model:
 	scripts/run_models.sh

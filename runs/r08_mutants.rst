@@ -46,10 +46,16 @@ hand in build/h_mutants, and then in the mutant check itself. The lines below ar
 Mutants proved
 --------------
 
-Each proof runs on copies of the RTL files in build/h_mutants/formal, read with ``read_slang`` and checked with
-SymbiYosys (``abc pdr``, unbounded, asynchronous resets through ``async2sync``, reset asserted in the first
-cycle and free afterwards). A mutant is written into its own copy of the module by hand. Every proof also has a
-variant with a bad input, which must fail, and did.
+Each proof runs on copies of the RTL files, read with ``read_slang`` and checked with SymbiYosys (``abc pdr``,
+unbounded, asynchronous resets through ``async2sync``, reset asserted in the first cycle and free afterwards).
+The harnesses, the SymbiYosys files and each mutant as a patch to its own copy of the RTL file are kept in
+tests/cases/mutant_proofs, and scripts/mutant_proofs.sh builds the copies and runs every proof. Every proof
+also has a variant with a bad input, which must fail, and did.
+
+The proofs were rerun from the committed files in a clean build folder, two at a time. All five passed and all
+five bad-input variants failed at the steps given below (``p31_bad`` drops the rate assumption, as ``p110_bad``
+does, and fails at step 1027). The script ended with ``MUTANT PROOFS PASS 10 of 10 in 1660 s``. ``p105`` took
+1,659 s (626 s before) on the same AIG, because pdr shares its time between the two properties by time limits.
 
 .. list-table::
    :header-rows: 1
