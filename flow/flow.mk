@@ -111,7 +111,7 @@ $(1)-$(3): $(1)-$(4)
 	cmp -s build/$(1)/results/ihp-sg13g2/$(1)/$(2)/6_final.sdc build/$(1)/results/ihp-sg13g2/$(1)/$(3)/5_route.sdc || \
 	  cp build/$(1)/results/ihp-sg13g2/$(1)/$(2)/6_final.sdc build/$(1)/results/ihp-sg13g2/$(1)/$(3)/5_route.sdc
 	$(FLOW_RUN) $(1) $(3) build/$(1)/results/ihp-sg13g2/$(1)/$(3)/6_final.gds "run do-6_final.sdc do-6_report do-gds" \
-	  "$(strip $(FLOW_ARGUMENTS) $($(1)_ARGUMENTS) $($(1)_ECO_ARGUMENTS)) FLOW_VARIANT=$(3) RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  "$(strip $(FLOW_ARGUMENTS) $($(1)_ARGUMENTS) $($(1)_ECO_ARGUMENTS)) FLOW_VARIANT=$(3) RUN_SCRIPT=$(CURDIR)/$($(1)_ECO_SCRIPT) RUN_LOG_NAME_STEM=6_0_eco \
 	    ECO_SPEF_SLOW=$(CURDIR)/build/signoff/$(1)_$(4)/parasitics/slow_1p08V_125C.spef \
 	    ECO_SPEF_FAST=$(CURDIR)/build/signoff/$(1)_$(4)/parasitics/fast_1p32V_m40C.spef" \
 	  build/$(1)/results/ihp-sg13g2/$(1)/$(3)/6_0_routed.odb \
@@ -120,11 +120,15 @@ $(1)-$(3): $(1)-$(4)
 	  $($(1)_ECO_INPUTS)
 endef
 
+# the script of each level's ECO round
+rast_channel_ECO_SCRIPT = flow/common/eco.tcl
+aflao_rast_ECO_SCRIPT = flow/aflao_rast/eco.tcl
+
 # the configuration's variable that names the layout's folder
 rast_channel_LAYOUT_VAR = layout
 aflao_rast_LAYOUT_VAR = top
 # the top is timed against the partition's views and merged with its GDS
-aflao_rast_ECO_INPUTS = $(RAST_ABSTRACT) $(RAST_ABSTRACT_DIR)/6_final.gds
+aflao_rast_ECO_INPUTS = $(RAST_ABSTRACT) $(RAST_ABSTRACT_DIR)/6_final.gds flow/aflao_rast/eco.tcl
 # trunk nets are routed again in full (flow/common/eco.tcl)
 aflao_rast_ECO_ARGUMENTS = ECO_REROUTE_RULED_NETS=1
 
