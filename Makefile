@@ -66,7 +66,8 @@ ci-floorplan-channel: check-floorplan-rast_channel
 # hand-off views
 # Each level's views come from its hand-off variant: GDS (the top's with the four
 # partitions merged), LEF abstract, Liberty at three corners, routed netlist, SPEF of
-# every corner that sign-off extracts, the SDC of each mode, and the pin order. The
+# every corner that sign-off extracts, the constraint sources of each mode, and the pin
+# order. The resolved SDC of each mode comes from the sign-off run (handoff-sdc). The
 # macro, BIST and scan map is generated from both routed netlists and their chains.
 handoff_results = build/$(1)/results/ihp-sg13g2/$(1)/$($(1)_HANDOFF)
 handoff_corners = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
@@ -94,7 +95,9 @@ views: rast_channel-extract_handoff aflao_rast-extract_handoff
 	  for corner in $(handoff_corners); do \
 	    cp build/signoff/$${level}_extract_handoff/parasitics/$$corner.spef $(HANDOFF)/$${level}_$$corner.spef || exit 1; \
 	  done; \
-	  for mode in func bist shift; do cp constraints/$$level.$$mode.sdc $(HANDOFF)/ || exit 1; done; \
+	  mkdir -p $(HANDOFF)/constraints; \
+	  cp constraints/$$level.clock.sdc constraints/$$level.ports.sdc $(HANDOFF)/constraints/ || exit 1; \
+	  for mode in func bist shift; do cp constraints/$$level.$$mode.sdc $(HANDOFF)/constraints/ || exit 1; done; \
 	  PIN_ORDER_LEVEL=$$level PIN_ORDER_DB=$$results/6_final.odb PIN_ORDER_OUT=$(HANDOFF)/$$level.pins \
 	    openroad -no_init -no_splash -threads 2 -exit scripts/pin_order.tcl >build/handoff_pins_$$level.log 2>&1 || exit 1; \
 	done
@@ -137,9 +140,21 @@ signoff-aflao_rast: aflao_rast-abstract signoff-rast_channel
 
 .PHONY: signoff
 signoff: views signoff-rast_channel signoff-aflao_rast
+	$(MAKE) --no-print-directory handoff-sdc
 	$(MAKE) --no-print-directory checks
 	scripts/four_state.sh
 	scripts/netlist_bench.sh bist workload
+
+# The mode SDCs place the port budgets at the mean clock arrival through the sign-off
+# command's at_mean_arrival, so the hand-off takes each mode's constraints as the sign-off
+# run resolved and wrote them (write_sdc, with the reference pin that it chose).
+.PHONY: handoff-sdc
+handoff-sdc:
+	for level in $(LEVELS); do \
+	  for mode in func bist shift; do \
+	    cp build/signoff/$$level/timing/$$mode/slow_1p08V_125C/effective.sdc $(HANDOFF)/$$level.$$mode.sdc || exit 1; \
+	  done; \
+	done
 
 .PHONY: clean
 clean:
