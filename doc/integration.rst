@@ -19,26 +19,32 @@ switch around this block's capture edge, about one insertion delay after the pad
 would not hold.
 
 The block's own tree is limited to 5.1 ns of insertion delay from the ``clk`` pin to any flop or macro clock
-pin at the slow corner, with 0.6 ns of skew across both levels. The mean insertion delay that the chip must
-match is published here for each corner once it has been measured on the routed block with extracted
-parasitics.
+pin at the slow corner, with 0.6 ns of skew across both levels. The chip must balance the ADC capture block and the
+display memory controller to the mean insertion delay below, at each corner.
 
-.. list-table:: Mean clock insertion delay from the ``clk`` pin
+.. list-table:: Clock insertion delay from the ``clk`` pin, every flop and macro clock pin of both levels
    :header-rows: 1
 
    * - Corner
      - Mean insertion delay
-     - Spread (min to max)
+     - Earliest to latest sink
+     - Mean at the top's own registers
    * - slow (1.08 V, 125 C)
-     - to be measured
-     - to be measured
+     - 3.667 ns
+     - 3.397 to 3.803 ns
+     - 3.687 ns
    * - typical (1.20 V, 25 C)
-     - to be measured
-     - to be measured
+     - 2.388 ns
+     - 2.223 to 2.479 ns
+     - 2.376 ns
    * - fast (1.32 V, -40 C)
-     - to be measured
-     - to be measured
+     - 1.685 ns
+     - 1.566 to 1.757 ns
+     - 1.671 ns
 
+These are late arrivals with the 5% on-chip-variation derate, measured over all 20,897 sinks of the merged
+design by the flat timing check of ``make checks`` in ``func``, on sign-off's extraction of both levels in the
+closing build (runs/r12_closing.rst).
 
 Port budgets
 ------------
@@ -81,6 +87,95 @@ longer because the display memory controller is far away. ``rst_n`` has no budge
 any time, and its release is synchronized inside the block.
 
 
+Partition budgets
+-----------------
+
+Each ``rast_channel`` copy is timed at its own level against the budgets below, counted from the mean clock
+arrival at the partition's own sinks. Its inputs are registered at the edge and its outputs come from
+registers, so the top keeps 60% of the period for the spine logic and wires on each side of a partition pin.
+The minimum input delay of -0.5 ns leaves cross-level skew and on-chip variation on the partition's side,
+where its own hold repair sees them. ``rst_n`` reaches only the reset synchronizer (and, in shift, every
+register through the test bypass), so it has a bound instead of a clocked budget, and its hold checks are cut.
+
+.. list-table:: Partition port budgets, from the mean arrival at the partition's sinks
+   :header-rows: 1
+   :widths: 14 10 16 16 16 16 12
+
+   * - Modes
+     - Period
+     - Input delay, max / min
+     - Output delay, max / min
+     - Partition's share
+     - Top's share
+     - ``rst_n`` bound
+   * - ``func``, ``bist``
+     - 10 ns
+     - 6.0 / -0.5 ns
+     - 6.0 / 0.0 ns
+     - 4.0 ns
+     - 6.0 ns
+     - 5.0 ns
+   * - ``shift``
+     - 40 ns
+     - 24.0 / -0.5 ns
+     - 24.0 / 0.0 ns
+     - 16.0 ns
+     - 24.0 ns
+     - 20.0 ns
+
+The flat timing check of the closing build reads the four partition copies with the top, each on its own
+extraction, and reports the worst path through any partition pin. These are the slacks that close the budgets
+above across the boundary.
+
+.. list-table:: Worst slack of paths through a partition pin, flat, closing build
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup
+     - Hold
+   * - ``func``, ``bist``
+     - slow
+     - +7.556 ns
+     - +1.235 ns
+   * - ``func``
+     - typical
+     - +8.390 ns
+     - +0.692 ns
+   * - ``func``, ``bist``
+     - fast
+     - +8.838 ns
+     - +0.409 ns
+   * - ``shift``
+     - slow
+     - +13.783 ns
+     - +1.103 ns
+   * - ``shift``
+     - fast
+     - +17.579 ns
+     - +0.407 ns
+
+The partition's budgets assume the mean arrival at its own sinks. Measured from the partition's clock root
+(the first cell on its ``clk`` net) in the same flat runs, that mean is the same for all four copies within
+4 ps.
+
+.. list-table:: Mean clock insertion delay inside a partition, from its clock root
+   :header-rows: 1
+
+   * - Corner
+     - Mean over the four copies
+     - Range over the copies
+   * - slow
+     - 1.853 ns
+     - 1.851 to 1.855 ns
+   * - typical
+     - 1.204 ns
+     - 1.202 to 1.207 ns
+   * - fast
+     - 0.845 ns
+     - 0.844 to 0.847 ns
+
+
 Reset and mode sequencing
 -------------------------
 
@@ -112,6 +207,10 @@ Scan
 The block uses full scan with mux-D flops. In scan shift ``test_mode`` and ``scan_en`` are 1 and ``clk`` runs at
 25 MHz. ``test_mode`` bypasses the reset synchronizers, so ``rst_n`` controls the flops directly during test,
 and ``scan_en`` opens every clock gate. The SRAMs are on no chain.
+
+The capture cycles, with ``scan_en`` at 0, are timed at the same 25 MHz. ``scan_en`` itself is timed in the
+shift mode at both levels with the budget of the other south-edge ports, so it must settle at every scan flop
+within one shift cycle.
 
 ``scan_in`` and ``scan_out`` are on the south edge under the spine and are 44 bits wide. The top's four chains
 come first in the port vectors, followed by the ten chains of each of channel 0 to 3. Each chain stays inside
