@@ -194,3 +194,58 @@ before the clock tree. Area is standard-cell area without macros. A dash means t
      - 3 pins over capacitance (641, 603, 323 fF); other checks below
      - 237,057 (flow)
      - r07_top_signoff
+   * - partition bench and mutants, longer runs
+     - ``rast_channel``
+     - d485a6a
+     - RTL, ``--only bench,mutants``
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r08_mutants
+   * - shift with ``scan_en`` free, on the layouts of flow 630332a
+     - both
+     - d485a6a
+     - ``--only timing``, flat shift check
+     - +13.619 (``scan_en``, flat shift)
+     - 0
+     - +1.450 (``scan_en``)
+     - -
+     - -
+     - -
+     - r09_scan_enable
+   * - repeaters and delay cells, tree stage and global route on placements of flow 630332a
+     - both
+     - d485a6a
+     - global route
+     - +0.22 / +0.13 (flow estimate)
+     - 0
+     - +0.05 / +0.15
+     - 0
+     - -
+     - -
+     - r10_host_links, r11_delay_cells
+   * - closing build
+     - ``rast_channel``
+     - d485a6a, flow 18289d1
+     - GDS, full sign-off and ``--release``
+     - +0.260 (sign-off)
+     - 0
+     - +0.097
+     - 0
+     - clean
+     - 581,332
+     - r12_closing
+   * - closing build
+     - ``aflao_rast``
+     - d485a6a, flow 7231000
+     - GDS, full sign-off and ``--release``
+     - +0.192 (sign-off)
+     - 0
+     - +0.150
+     - 0
+     - clean
+     - 265,967
+     - r12_closing

@@ -9,60 +9,88 @@ is built in IHP SG13G2 at 100 MHz with OpenROAD-flow-scripts, as the top level `
 hardened partition, `rast_channel`, placed four times. Each partition holds four 1024x32 two-port SRAMs, one
 per bank, with memory BIST and full scan.
 
-![rast_channel routed: macros grey, standard cells coloured by unit (bank pipelines and collars at the macro pin fields, window control, interpolator and rasterizer in the east region)](runs/pictures/rast_channel_routed.png)
+![aflao_rast routed, with the four rast_channel partitions drawn in from their own layout: SRAMs grey, standard cells coloured by unit; the spine in the middle holds the readout engine (pink), command decoder (green), BIST controller (red) and acquisition input (orange)](runs/pictures/aflao_rast_merged.png)
 
-![aflao_rast routed: the four partitions grey, the spine's units coloured (readout engine purple, command decoder green, acquisition input orange, BIST controller red)](runs/pictures/aflao_rast_routed.png)
+Status: release 1.0
+-------------------
 
-Status
-------
+Both levels are signed off. `signoff run` ends in `SIGNOFF PASS` on `rast_channel` (29 checks) and on
+`aflao_rast` (30 checks, the levels check against the partition's passing run among them), and
+`signoff run --release` passes on both. The figures below come from the closing build at commit 7231000
+(runs/r12_closing.rst), at 8 threads. That build was made in two passes in one build folder. A
+`make signoff` from an empty folder at commit 18289d1 built and signed off the partition and routed the
+top, and then stopped in the top's first ECO round (`RSZ-0074`). The fix (commit 7231000) touched only the
+top's ECO script, so `make signoff` at 7231000 kept every earlier stage by content and ran from the top's
+ECO onwards. A single `make signoff` from an empty folder at 7231000 or later has not been run end to end.
+The RTL is frozen at commit d485a6a, as the specification states. signoff/pending is empty.
 
-The partition `rast_channel` is signed off: `signoff run signoff/rast_channel.toml` ends in `SIGNOFF PASS`
-on its routed layout (second ECO round), with the RTL of commit d485a6a and the flow of commit 38b3cce
-(runs/r06_channel_eco.rst). The top `aflao_rast` is routed, repaired by two ECO rounds and merged with the four partitions to GDS, and not signed off: its last `signoff` run (flow of commit 630332a, runs/r07_top_signoff.rst) fails on three capacitance pins at the slow corner and passes the other 29 checks. The RTL is frozen at
-commit d485a6a, as the specification states. CI (`bash .ci/run`) passed 7 of 7 steps in a fresh clone
-with an empty HOME on commit 630332a, at 4 threads. Figures below name their run; open items with their figures are in
-signoff/pending.
-
-| target | required | measured | state |
+| target | required | measured (closing build) | state |
 |---|---|---|---|
 | testbench on RTL, 12 runs | all pass | 12 of 12 pass, also from random power-up states (sign-off bench check, both levels) | closed |
-| columns per cycle per plane (`bench_plane_columns_per_cycle`) | at least 2.0 | 2.0 | closed |
-| dropped samples (`bench_dropped_samples`) | 0 | 0 | closed |
+| columns per cycle per plane (`bench_plane_columns_per_cycle`) | at least 2.0 | 2.0 on the RTL (sign-off), 2.0 on the routed netlists of both levels (`make netlist-bench`) | closed |
+| dropped samples (`bench_dropped_samples`) | 0 | 0 on the RTL, 0 on the routed netlists | closed |
 | readout, first to last beat (`bench_readout_cycles`) | at most 8,192 | 8,192 | closed |
-| BIST run (`bench_mbist_cycles`) | at most 11,000 | 10,263 | closed |
-| RTL coverage, lines and branches | 90% | passed (`signoff` coverage, in CI) | closed |
-| mutants caught | 85% of 30, 70% of 20 control | passed at both levels; the partition run's survivors are listed below | closed |
-| partition size | about 16,000 cells (estimate), 32,000 ceiling | 24,586 synthesized cells (`synth_cells`, sign-off size check passed) | over the estimate, inside the ceiling |
+| BIST run (`bench_mbist_cycles`) | at most 11,000 | 10,263 on the RTL and on the routed netlists (`make netlist-bench`: 10,574 cycles for the whole test) | closed |
+| RTL coverage, lines and branches | 90% | passed (sign-off coverage check, both levels) | closed |
+| mutants caught | 85% of 30, 70% of 20 control | passed at both levels; the partition's 6 survivors have a proof or a reason (runs/r08_mutants.rst) | closed |
+| partition size | about 16,000 cells (estimate), 32,000 ceiling | 24,586 synthesized cells | over the estimate, inside the ceiling |
 | top size | about 12,000 cells (estimate), 24,000 ceiling | 8,504 synthesized cells | within the estimate |
-| setup and hold, func, bist and shift, slow and fast | no violation | partition +0.167 ns / +0.101 ns; top +0.386 ns / +0.150 ns (sign-off, each level through its own views) | closed at both levels |
-| flat timing across both levels | no violation | `make checks`, sign-off exports of both levels, four partition copies: func and bist setup +0.300 ns, hold +0.235 ns (slow) and +0.067 ns (fast); shift setup +13.656 ns, hold +0.235 / +0.067 ns; no unannotated net; worst boundary-crossing hold +0.348 ns (fast, shift) | closed |
-| clock insertion delay / skew across both levels | 5.1 ns / 0.6 ns | latest sink 3.781 ns (a macro clock pin of `u_channel2`), skew 0.417 ns over 20,897 sinks at the slow corner; 1.741 ns and 0.201 ns at the fast corner (`make checks`) | closed |
-| partition clock pin to latest sink (plan share) | 2.3 ns | 1.99 ns (`max_clock_tree_path` of the partition's slow view; flat, the partition sinks arrive 3.36 to 3.78 ns after the top's `clk` pin) | closed |
-| hold buffers | under 10% of cell area | partition 4.86%, top 0.42%, whole design 4.46% (`make checks`) | closed |
-| scan chains | at most 500 flops, within 10% | partition 10 chains of 471 to 472 flops, top 4 chains of up to 493, 44 chains of 471 to 493 over the whole design, each inside its level (`make checks`); scan shift simulation passes through all 10 chains of the partition's netlist and all 44 of the whole design (Verilator, kit cell models) | closed |
-| outline, utilization, channels, pins (floorplan check on the routed databases) | the specification's floorplan | `make checks`, all items pass: partition core 2,057 x 1,376 um at 52.0% utilization at floorplan (aspect 1.495), banks in their planned corners; top with the four copies at their planned corners and orientations, spine 275.0 um, channels 45.4 um, edge margins 40.0, 40.0, 49.6 and 50.4 um, acquisition pins 35, 35 and 70 per corridor; standard cells 32.7% of the partition's core and about 15% of the top's (flow reports) | closed |
-| slew, capacitance and fanout | Liberty's and the SDC's limits | partition passes; top: 3 pins over capacitance at the slow corner (641 and 603 fF against 600 on `ro_data` port buffers, 323 fF against 300 on a delay cell) | open for the top |
-| static IR drop | 1.5% per level | partition and top pass the sign-off ir check (ideal supplies at each level's top pins) | closed |
-| DRC and LVS | clean | partition: main, back-end and well decks and LVS clean; top: main, back-end and well decks clean, LVS clean, with each partition taken from its own passing run | closed |
-| hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) | built by `make` | every view of both levels was written by the stage targets (`make rast_channel-abstract`, and the top's stages) in build/LEVEL/results/ihp-sg13g2/LEVEL/eco2; `make views`, which copies them to build/handoff, was not run in this state, since it would first run the partition's ECO rounds again | open |
+| partition outline (`die_area_um2`) | at most 2,890,000 um2 | 2,883,130 um2 | closed |
+| top outline (`die_area_um2`) | at most 13,180,000 um2 | 13,174,000 um2 | closed |
+| setup and hold, func, bist and shift, slow, typical and fast | no violation | partition +0.260 / +0.097 ns; top +0.192 / +0.150 ns (sign-off, each level through its own views; `scan_en` timed in shift) | closed |
+| flat timing across both levels | no violation | `make checks`, sign-off extractions of both levels, four partition copies: setup +0.078 ns (slow, `ro_ready` to `ro_data[61]`), hold +0.247 ns (slow), +0.147 ns (typical) and +0.063 ns (fast) in func and bist; shift setup +13.492 ns with `scan_en` timed (its own paths +13.492 / +1.054 ns slow, +19.911 / +0.309 ns fast); no unannotated net; worst path through a partition pin +7.556 ns setup, +0.407 ns hold | closed |
+| clock insertion delay / skew across both levels | 5.1 ns / 0.6 ns | latest sink 3.803 ns, skew 0.405 ns over 20,897 sinks at the slow corner; 2.479 / 0.256 ns typical; 1.757 / 0.191 ns fast; mean insertion by corner in doc/integration.rst | closed |
+| hold buffers | under 10% of cell area | partition 4.94%, top 0.37%, whole design 4.47% (`make checks`) | closed |
+| scan chains | at most 500 flops, within 10% | partition 10 chains of 471 to 472 flops, top 4 chains of 492 to 493, 44 chains of 471 to 493 over the whole design, each inside its level; scan shift passes through all 10 chains of the partition's netlist and all 44 of the whole design (`make checks`) | closed |
+| outline, utilization, channels, pins | the specification's floorplan | `make checks`, every item passes on both routed databases: partition core 2,057 x 1,376 um at 52.0% utilization at floorplan, banks in their planned corners; top with the four copies at their planned corners and orientations, spine 275.0 um, channels 45.4 um, edge margins 40.0, 40.0, 49.6 and 50.4 um, acquisition pins 35, 35 and 70 per corridor | closed |
+| slew, capacitance and fanout | Liberty's and the SDC's limits | no pin over at either level; worst capacitance at the slow corner 277 fF of 300 (partition), 227 fF of 300 (top) | closed |
+| static IR drop | 1.5% per level | 0.045% (partition), 0.076% (top), supplies ideal at each level's top pins | closed |
+| DRC and LVS | clean | clean at both levels (main, back-end and well decks; LVS) | closed |
+| four-state reset check | every control register reset | no unknown control output in func or bist (`scripts/four_state.sh`) | closed |
+| hand-off views | built by `make` | all in build/handoff from the closing build (table below) | closed |
 
-Not judged by any run here: the kit's extra DRC rule decks (left out by `extra_rules = false`, as the
-release bar does for designs of over 10,000 cells), the density rules (no metal fill is drawn), the
-stricter antenna deck on the top's GDS, and static IR drop from real supply pads (each level is fed at its
-own top-layer pins).
+Open, or not judged by any run here:
 
-Weaknesses found and not yet removed:
+* A single `make signoff` from an empty folder at the release commit (see above).
+* The kit's extra DRC rule decks, which the release bar leaves out for designs of over 10,000 cells
+  (`extra_rules = false`), the density rules (no metal fill is drawn), the stricter antenna deck on the top's
+  GDS, and static IR drop from real supply pads.
+* The partition's ECO rounds ran the common ECO script, in which the repair after hold repair reads the
+  global routes. At the top that repair stopped on `RSZ-0074`, and the top's script re-estimates the nets
+  from placement first (runs/r11_delay_cells.rst). The common script should take the same step at the next
+  rebuild of the partition.
+* The top's mutant run passes its bars (27 of 30 general, 18 of 20 control) and keeps five survivors, none
+  with a test or proof yet: `stat_overflow[0]` stuck at 0 and a bit of a partition's `bank_overflow` logic
+  inverted (both need an overflow, which the partition proof of mutant 110 shows never rises), a constant
+  bit of `queue_start` in the window control, `!commit_pending` stuck at 1 in the window control, and the
+  command decoder's `word_valid` never reset.
+* Mutants 30 and 31 of the partition stay survivors. Each can move a readout beat by one cycle, which the
+  specification leaves free. The proofs of mutants 97, 98, 105 and 110 (`make mutant-proofs`) rest on three
+  facts about the partition's inputs that are argued from the RTL, not proved (runs/r08_mutants.rst).
 
-* The partition's mutant run kept 8 survivors (3 general, 5 control): the write arbiter's `partner == 0`
-  and `bank_overflow != 0` stuck at 0, the bank pipeline's `read0` never reset and `!op_clear` stuck at 1,
-  the readout buffer's `return_slot` never reset and bit 2 of `return_slot & same_slot` stuck at 0, the
-  configuration's `idle_held_count` never reset, and a collar reset inverted in the committed gate's
-  enable. The check passes its bar, but each survivor still needs a test (runs/r06_channel_eco.rst lists
-  them as printed).
-* flow/common/eco.tcl changed after the partition's two ECO rounds ran, in code that runs at the top only (`ECO_REROUTE_RULED_NETS`, `ECO_SIZE_PORT_BUFFERS`), so `make` will run those rounds again. A rerun of the first round with an unchanged script gave a byte-identical database, but the rerun with the current script has not been done.
-* The ECO's port-buffer sizing stops as soon as the capacitance report's listed pins are not port drivers, which left `output1992` at its limit (runs/r07_top_signoff.rst).
+The figures of the closing sign-off runs are recorded in runs/signoff.csv.
 
-The figures of the last full sign-off runs are recorded in runs/signoff.csv.
+Hand-off views
+--------------
+
+`make views` writes every view below from the routed hand-off variant of each level (the second ECO round,
+`eco2`) into build/handoff. `make signoff` runs it first, and adds the resolved constraints once sign-off has
+run.
+
+| view | path | make target |
+|---|---|---|
+| GDS (the top's with the four partitions merged) | build/handoff/LEVEL.gds | `views` |
+| LEF abstract | build/handoff/LEVEL.lef | `views` |
+| Liberty, slow, typical and fast | build/handoff/LEVEL_{slow,typ,fast}.lib | `views` |
+| routed netlist | build/handoff/LEVEL.v | `views` |
+| SPEF, each corner that sign-off extracts | build/handoff/LEVEL_{slow_1p08V_125C,typ_1p20V_25C,fast_1p32V_m40C}.spef | `views` |
+| constraint sources of each mode | build/handoff/constraints/LEVEL.{func,bist,shift,clock,ports}.sdc | `views` |
+| resolved SDC of each mode | build/handoff/LEVEL.{func,bist,shift}.sdc | `handoff-sdc` (after sign-off) |
+| pin order by edge | build/handoff/LEVEL.pins | `views` |
+| macro, BIST and scan map | build/handoff/macro_map.rst (also doc/macro_map.inc) | `views` |
+
+LEVEL is `rast_channel` or `aflao_rast`. doc/integration.rst gives the clock assumption, the port and
+partition budgets, the pin edges, the mode sequences and the macro map.
 
 Documents
 ---------
@@ -71,7 +99,7 @@ Documents
 |---|---|
 | doc/specification.rst | the specification: units, memory organisation, bank pipeline, readout, BIST, floorplan, clocking, derived sizes |
 | doc/interface.rst | ports, registers, packets, beat format, outcomes where requests meet |
-| doc/integration.rst | integration notes: clock assumption, budgets, reset and mode sequencing, macro to BIST and scan map |
+| doc/integration.rst | integration notes: clock insertion, port and partition budgets, pin order, reset and mode sequencing, macro to BIST and scan map |
 | doc/design_review.rst | the design review findings, their fixes and covering runs |
 | runs/ | the run table and the records of runs that decided something |
 
@@ -80,8 +108,8 @@ Tools
 
 The project needs the machine's `signoff` command, which is its sign-off: only `SIGNOFF PASS` is signed
 off. It also needs OpenROAD-flow-scripts with the IHP SG13G2 platform (`$FLOW_HOME`, `$PDK_ROOT`), Yosys with
-read_slang, OpenROAD, OpenSTA, KLayout with its Python module (`$PYTHON_EXE`), Verilator, Icarus Verilog and
-Python 3. `make model` needs the Debian package rumur.
+read_slang, OpenROAD, OpenSTA, KLayout with its Python module (`$PYTHON_EXE`), Verilator, Icarus Verilog,
+SymbiYosys and Python 3. `make model` needs the Debian package rumur.
 
 Commands
 --------
@@ -89,16 +117,18 @@ Commands
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: `make ci` (bench, coverage and mutants through `signoff`, partition flow to global placement, `signoff --early` on both levels, floorplan check and its bad inputs) |
-| `make` | builds both levels to GDS, through both ECO stages, and the hand-off views in build/handoff/ (GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode) |
-| `make signoff` | everything `make` builds, then `signoff` at both levels and the project's own checks |
+| `make` | builds both levels to GDS, through both ECO stages, and the hand-off views in build/handoff/ |
+| `make -j2 signoff` | everything `make` builds, `signoff` at both levels with `--record` (the partition's run beside the top's flow), the resolved SDCs, the project's own checks, the four-state check and the netlist bench |
 | `make checks` | the project's own post-layout checks on the routed levels: flat timing with clock insertion and skew, hold-buffer area, scan chains and scan shift, floorplan |
-| `make checks-bad-input` | runs each of those checks on its bad input in tests/cases and passes only if each fails for its stated reason (all six did on the layouts above) |
+| `make checks-bad-input` | runs each of those checks on its bad input in tests/cases and passes only if each fails for its stated reason |
+| `make netlist-bench` | the bench's `bist` and `workload` tests on the routed netlists of both levels together |
+| `make mutant-proofs` | the formal proofs of four partition mutants, each with a bad-input variant that must fail |
 | `make pictures` | the layout pictures in runs/pictures from the routed databases |
 | `make bench` | the testbench on the RTL through `signoff --only lock,design,bench` |
 | `make model` | the Murphi models of the bank pipeline and the readout messages (outside CI) |
 | `make four-state` | the four-state reset check in Icarus |
 
-Stages run as `make LEVEL-STAGE` (synth, floorplan, place, cts, route, finish, extract, eco, abstract, and
-`rast_channel-eco2`) at `FLOW_CORES` threads, 8 by default. Runs repeat exactly only at the same thread
-count. `build/` is expected to be a link to a folder under /var/cache on a development machine. A stage is
-redone only when the content of its inputs changes.
+Stages run as `make LEVEL-STAGE` (synth, floorplan, place, cts, route, finish, extract, eco, eco2, abstract)
+at `FLOW_CORES` threads, 8 by default. Runs repeat exactly only at the same thread count. `build/` is expected
+to be a link to a folder under /var/cache on a development machine. A stage is redone only when the content of
+its inputs changes.
