@@ -32,7 +32,7 @@ The RTL is frozen at commit d485a6a, as the specification states. signoff/pendin
 | readout, first to last beat (`bench_readout_cycles`) | at most 8,192 | 8,192 | closed |
 | BIST run (`bench_mbist_cycles`) | at most 11,000 | 10,263 on the RTL and on the routed netlists (`make netlist-bench`: 10,574 cycles for the whole test) | closed |
 | RTL coverage, lines and branches | 90% | passed (sign-off coverage check, both levels) | closed |
-| mutants caught | 85% of 30, 70% of 20 control | passed at both levels; the partition's 6 survivors have a proof or a reason (runs/r08_mutants.rst) | closed |
+| mutants caught | 85% of 30, 70% of 20 control | passed at both levels: partition 28 of 30 and 16 of 20, its 6 survivors each with a proof or a reason (runs/r08_mutants.rst); top 27 of 30 and 18 of 20, its 5 survivors listed below | closed |
 | partition size | about 16,000 cells (estimate), 32,000 ceiling | 24,586 synthesized cells | over the estimate, inside the ceiling |
 | top size | about 12,000 cells (estimate), 24,000 ceiling | 8,504 synthesized cells | within the estimate |
 | partition outline (`die_area_um2`) | at most 2,890,000 um2 | 2,883,130 um2 | closed |
