@@ -49,6 +49,13 @@ The RTL is frozen at commit d485a6a, as the specification states. signoff/pendin
 | four-state reset check | every control register reset | no unknown control output in func or bist (`scripts/four_state.sh`) | closed |
 | hand-off views | built by `make` | all in build/handoff from the closing build (table below) | closed |
 
+Gate-level simulation. Sign-off's gatesim check ran all 12 bench runs, `bist` and `bist_fault` among them,
+at each level on that level's synthesized and routed netlists with the other level as RTL: at the partition
+the routed `rast_channel` netlist inside the RTL top, and at the top the routed `aflao_rast` netlist with the
+four partitions as RTL. No sign-off run holds all five routed netlists at once, so `make netlist-bench` runs
+the `bist` and `workload` tests on the top's and the four partitions' routed netlists together (kit cell
+models from Liberty, no timing). In the closing build both passed, with the figures in the table above.
+
 Open, or not judged by any run here:
 
 * A single `make signoff` from an empty folder at the release commit (see above).
