@@ -149,6 +149,10 @@ Pass 2 took 81 minutes. The flat run reads the ``ro_ready`` path 0.114 ns tighte
 the sinks that it sees, all 20,897 in the flat run and the top's own in the top's run. The difference was not
 analysed further.
 
+After pass 2, ``make checks-bad-input`` ran the seven bad inputs of tests/cases against the closing build's
+extractions, and each failed for its stated reason (``checks-bad-input: 0 cases did not fail as required``),
+the new case with ``scan_en`` held among them.
+
 The resolved SDC of each mode was copied into build/handoff by ``make handoff-sdc`` after pass 2, since that
 target came after commit 7231000. The views that ``make views`` wrote in pass 2 are the hand-off.
 

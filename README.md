@@ -127,7 +127,7 @@ Commands
 | `make` | builds both levels to GDS, through both ECO stages, and the hand-off views in build/handoff/ |
 | `make -j2 signoff` | everything `make` builds, `signoff` at both levels with `--record` (the partition's run beside the top's flow), the resolved SDCs, the project's own checks, the four-state check and the netlist bench |
 | `make checks` | the project's own post-layout checks on the routed levels: flat timing with clock insertion and skew, hold-buffer area, scan chains and scan shift, floorplan |
-| `make checks-bad-input` | runs each of those checks on its bad input in tests/cases and passes only if each fails for its stated reason |
+| `make checks-bad-input` | runs each of those checks on its bad input in tests/cases and passes only if each fails for its stated reason (all seven did on the closing build) |
 | `make netlist-bench` | the bench's `bist` and `workload` tests on the routed netlists of both levels together |
 | `make mutant-proofs` | the formal proofs of four partition mutants, each with a bad-input variant that must fail |
 | `make pictures` | the layout pictures in runs/pictures from the routed databases |
