@@ -17,10 +17,10 @@ Fix
 
 The top's tree stage (flow/common/post_cts.tcl, ``REPAIR_MAX_WIRE_LENGTH = 600`` in the top's backend
 settings) runs ``repair_design -max_wire_length 600`` ahead of timing repair, so every net longer than 600 um
-gets repeaters. The alternative, placing the readout output slice and the command input registers next to the
-east pins, would have moved the 5.5 ns port budgets' logic away from the spine and lengthened the paths inside
-it, while repeaters on a wire of this length cost less delay than the bare wire. In the closing run this stage
-found 597 long wires and inserted 1,279 buffers, spread over the spine's host-link, corridor and partition nets.
+gets repeaters. Repeaters were preferred to placing the readout output slice and the command input registers
+next to the east pins, because they leave the spine's logic where its paths were closed and touch only the
+wires. The 5.5 ns port budgets were not compared for the two choices. In the closing run this stage found 597
+nets over the limit and inserted 1,279 buffers on them.
 The ECO's port-buffer sizing loop is no longer needed and was removed.
 
 scripts/long_nets.sh traces every ``cmd_*`` and ``ro_*`` port through buffers and inverters to the first logic
@@ -65,7 +65,8 @@ The global-route estimate reads lower than the extraction on these nets (238 fF 
 ``ro_data[28]`` at flow 630332a), partly because the slow corner's SPEF carries 1.12 times the nominal
 capacitance.
 
-With repeaters the traced paths hold more nets (538 against 235), and each net ends at about 750 um, where
-the port buffer (``output1996`` on ``ro_data[13]``) drives 196 fF against its 600 fF limit. The closing
-run's electrical check passed at the top with no pending row (runs/r12_closing.rst). The repeaters cost no
-port path its budget: the top's sign-off slack in that run is given there.
+With repeaters the traced paths hold more nets (538 against 235), no net is longer than 752 um, and the most
+loaded driver is the port buffer ``output1996`` on ``ro_data[13]``, at 196 fF against its 600 fF limit. The closing
+run's electrical check passed at the top with no pending row (runs/r12_closing.rst). Every port path still
+meets its budget. The tightest path of the top is now a host-link input, ``ro_ready`` to
+``u_readout_engine/ro_data[61]``, with +0.192 ns at the top's sign-off and +0.078 ns in the flat check.
