@@ -27,7 +27,7 @@ mutants:
 netlist-bench:
 	scripts/netlist_bench.sh bist workload
 
-# formal proofs that four partition mutants change no output; each bad-input variant must fail
+# formal proofs of mutant survivors of both levels; each bad-input variant must fail
 .PHONY: mutant-proofs
 mutant-proofs:
 	scripts/mutant_proofs.sh

@@ -24,7 +24,7 @@ Mutants caught
 --------------
 
 Both were first seen failing on signoff's mutated netlist of the last run, with the changed bench built by
-hand in build/h_mutants, and then in the mutant check itself. The lines below are from that check's logs.
+hand in a build folder, and then in the mutant check itself. The lines below are from that check's logs.
 
 .. list-table::
    :header-rows: 1

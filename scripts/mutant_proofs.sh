@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # usage: scripts/mutant_proofs.sh [PROOF...]
-# The formal proofs of the partition mutant survivors, from tests/cases/mutant_proofs. A proof must
+# The formal proofs of the mutant survivors of both levels, from tests/cases/mutant_proofs. A proof must
 # end in PASS and its bad-input variant (name ending in _bad) in FAIL. MUTANT_PROOFS_BUILD and
 # MUTANT_PROOFS_TIMEOUT (seconds per proof) override the build folder and the time limit.
 set -euo pipefail

@@ -60,17 +60,22 @@ Open, or not judged by any run here:
 
 * A single `make signoff` from an empty folder at the release commit (see above).
 * The kit's extra DRC rule decks, which the release bar leaves out for designs of over 10,000 cells
-  (`extra_rules = false`), the density rules (no metal fill is drawn), the stricter antenna deck on the top's
-  GDS, and static IR drop from real supply pads.
+  (`extra_rules = false`), the density rules (no metal fill is drawn), and static IR drop from real supply
+  pads.
+* A stricter copy of the kit's antenna deck, which counts no diode that only a higher metal joins, was run
+  once by hand on the closing build's top GDS (33 minutes). It marks three gates at the west edge of the
+  spine, with cumulative ratios of 200.16, 200.28 and 200.41 against the limit of 200. Sign-off's antenna
+  check passes at both levels. The three gates stay as they are in this release.
 * The partition's ECO rounds ran the common ECO script, in which the repair after hold repair reads the
   global routes. At the top that repair stopped on `RSZ-0074`, and the top's script re-estimates the nets
   from placement first (runs/r11_delay_cells.rst). The common script should take the same step at the next
   rebuild of the partition.
-* The top's mutant run passes its bars (27 of 30 general, 18 of 20 control) and keeps five survivors, none
-  with a test or proof yet: `stat_overflow[0]` stuck at 0 and a bit of a partition's `bank_overflow` logic
-  inverted (both need an overflow, which the partition proof of mutant 110 shows never rises), a constant
-  bit of `queue_start` in the window control, `!commit_pending` stuck at 1 in the window control, and the
-  command decoder's `word_valid` never reset.
+* The top's mutant run passes its bars (27 of 30 general, 18 of 20 control) and keeps five survivors
+  (runs/r13_top_mutants.rst). Mutant 109 (the decoder's `word_valid` not reset) is proved to change no
+  output. For mutant 0 (a constant bit of the window control's start queue) the invariant it rests on is
+  proved and the last step to the outputs is argued. Mutants 8 and 18 can only clear an overflow flag that
+  the partition proof of mutant 110 shows never rises. Mutant 107 (`!commit_pending` stuck at 1) changes a
+  trigger decision inside the COMMIT window, where the specification leaves the outcome free.
 * Mutants 30 and 31 of the partition stay survivors. Each can move a readout beat by one cycle, which the
   specification leaves free. The proofs of mutants 97, 98, 105 and 110 (`make mutant-proofs`) rest on three
   facts about the partition's inputs that are argued from the RTL, not proved (runs/r08_mutants.rst).
@@ -129,7 +134,7 @@ Commands
 | `make checks` | the project's own post-layout checks on the routed levels: flat timing with clock insertion and skew, hold-buffer area, scan chains and scan shift, floorplan |
 | `make checks-bad-input` | runs each of those checks on its bad input in tests/cases and passes only if each fails for its stated reason (all seven did on the closing build) |
 | `make netlist-bench` | the bench's `bist` and `workload` tests on the routed netlists of both levels together |
-| `make mutant-proofs` | the formal proofs of four partition mutants, each with a bad-input variant that must fail |
+| `make mutant-proofs` | the formal proofs of mutant survivors of both levels, each with a bad-input variant that must fail |
 | `make pictures` | the layout pictures in runs/pictures from the routed databases |
 | `make bench` | the testbench on the RTL through `signoff --only lock,design,bench` |
 | `make model` | the Murphi models of the bank pipeline and the readout messages (outside CI) |
