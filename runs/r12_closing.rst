@@ -156,6 +156,10 @@ the new case with ``scan_en`` held among them.
 The resolved SDC of each mode was copied into build/handoff by ``make handoff-sdc`` after pass 2, since that
 target came after commit 7231000. The views that ``make views`` wrote in pass 2 are the hand-off.
 
+A stricter copy of the kit's antenna deck, which counts no diode that only a higher metal joins, was run by
+hand on build/handoff/aflao_rast.gds (``klayout -b -r``, 32 minutes). It gave 54 markers at three gates at the
+west edge of the spine, near (2117, 2571), (2124, 1067) and (2116, 727) um, with cumulative ratios of 200.41,
+200.28 and 200.16 against 200. Sign-off's antenna check passed at both levels.
+
 Not run: the kit's extra DRC rule decks (left out by ``extra_rules = false``, as the release bar does for
-designs of over 10,000 cells), the density rules (no fill is drawn), the stricter antenna deck on the top's
-GDS, and IR drop from real supply pads.
+designs of over 10,000 cells), the density rules (no fill is drawn), and IR drop from real supply pads.
