@@ -44,7 +44,7 @@ display memory controller to the mean insertion delay below, at each corner.
 
 These are late arrivals with the 5% on-chip-variation derate, measured over all 20,897 sinks of the merged
 design by the flat timing check of ``make checks`` in ``func``, on sign-off's extraction of both levels in the
-closing build (runs/r12_closing.rst).
+closing build, one ``make signoff`` from an empty folder at commit 2383d61 (runs/r12_closing.rst).
 
 Port budgets
 ------------
@@ -123,7 +123,7 @@ register through the test bypass), so it has a bound instead of a clocked budget
      - 24.0 ns
      - 20.0 ns
 
-The flat timing check of the closing build reads the four partition copies with the top, each on its own
+The flat timing check of the closing build (commit 2383d61) reads the four partition copies with the top, each on its own
 extraction, and reports the worst path through any partition pin. These are the slacks that close the budgets
 above across the boundary.
 

@@ -61,6 +61,10 @@ estimates or on sign-off's extraction at the slow corner.
      - 0.254 (``ro_data[13]``, 0.64 ns)
      - 752 um (``ro_data[30]``)
 
+The rows of the closing build were read from the single-pass closing build at commit 2383d61
+(runs/r12_closing.rst), on its ``base/5_1_grt.odb`` and on its second ECO round with sign-off's slow
+extraction, and are the same as in the two-pass build at 7231000.
+
 The global-route estimate reads lower than the extraction on these nets (238 fF against 641 fF on
 ``ro_data[28]`` at flow 630332a), partly because the slow corner's SPEF carries 1.12 times the nominal
 capacitance.

@@ -95,6 +95,10 @@ legalisation. At both levels the counts below come from scripts/long_nets.sh at 
      - 0
      - 0.034 (``u_readout_engine/hold4942``, 30 um)
 
+The rows of the closing build were read from the single-pass closing build at commit 2383d61
+(runs/r12_closing.rst) and are the same as in the two-pass build at 7231000, as are the counts of moved cells
+in its stage logs below.
+
 In the closing build the partition's tree stage moved 154 of its 1,402 new delay cells, the repair after
 global routing 40 of 89, and the ECO rounds 21 and 3. The top's tree stage moved 1 of 47 and its first ECO
 round 1 of 12. At the partition's global route the worst hold slack fell from the 0.10 ns margin to +0.05 ns

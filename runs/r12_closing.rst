@@ -1,19 +1,72 @@
 Closing build and sign-off of both levels
 =========================================
 
-The closing build ran ``make -j2 signoff`` in a fresh clone, with build/ a link to an empty folder under
-/var/cache, at 8 flow threads and 6 sign-off threads. Three starts were stopped early, before any layout
-stage had ended. At commit aadecf3 the flow's own make inherited the job server of ``make -j2`` and ran
-``do-1_synth`` before ``do-yosys`` had written its netlist, so flow/stage.sh now runs each stage's targets
-with ``-j 1`` (d6fb8ff). The next two starts were stopped by hand to take in the empty pending list
-(45a0d12) and the bench's longer runs with the netlist bench (18289d1).
+The closing build is one ``make -j2 signoff`` in a fresh clone of commit 2383d61, with build/ a link to an
+empty folder under /var/cache, at 8 flow threads and 6 sign-off threads. It ran every stage of both levels,
+the views, both sign-off runs with ``--record``, the resolved SDCs, the project's checks, the four-state
+check and the netlist bench, on 2026-12-22 from 14:56 to 18:08 UTC (3 h 12 min), and make exited with status 0. The record
+that the two sign-off runs wrote to runs/signoff.csv is the same, value for value, as the one committed
+before the run, and ``make views`` wrote the same macro map as doc/macro_map.inc. Every figure below comes
+from this build. After it, in the same build folder, ``signoff run --release`` ran on both levels, and
+``make checks-bad-input`` and scripts/long_nets.sh ran on its databases (sections below,
+runs/r10_host_links.rst and runs/r11_delay_cells.rst).
 
-Pass 1, commit 18289d1, empty build folder
-------------------------------------------
+.. list-table:: Stage times of the closing build
+   :header-rows: 1
 
-Every stage of the partition, its two ECO rounds, its views and its sign-off run, and the top's stages up to
-its routed base and extraction. The partition's run ended in ``SIGNOFF PASS rast_channel: 29 passed``. The
-top's first ECO round then stopped after 88 minutes of the run::
+   * - stage
+     - rast_channel (s)
+     - aflao_rast (s)
+   * - synthesis
+     - 39
+     - 33
+   * - floorplan
+     - 32
+     - 40
+   * - placement
+     - 221
+     - 272
+   * - clock tree
+     - 132
+     - 75
+   * - routing
+     - 1,238
+     - 574
+   * - finish
+     - 271
+     - 202
+   * - extraction of the routed base
+     - 115
+     - 87
+   * - ECO round 1
+     - 985
+     - 478
+   * - extraction of round 1
+     - 147
+     - 90
+   * - ECO round 2
+     - 832
+     - 402
+   * - three Liberty views
+     - 108
+     - 63
+   * - hand-off extraction of round 2
+     - 186
+     - 95
+
+Earlier builds
+--------------
+
+The flow files at 2383d61 are those of 7231000. Before that commit the closing build was made in two passes
+in one build folder, and every figure below was first measured there; the single pass gave the same ones.
+Three starts were stopped early, before any layout stage had ended. At commit aadecf3 the flow's own make
+inherited the job server of ``make -j2`` and ran ``do-1_synth`` before ``do-yosys`` had written its netlist,
+so flow/stage.sh now runs each stage's targets with ``-j 1`` (d6fb8ff). The next two starts were stopped by
+hand to take in the empty pending list (45a0d12) and the bench's longer runs with the netlist bench (18289d1).
+
+Pass 1, at 18289d1 in an empty build folder, built and signed off the partition and routed the top. The
+partition's run ended in ``SIGNOFF PASS rast_channel: 29 passed``. The top's first ECO round then stopped
+after 88 minutes of the run::
 
     [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_readout_engine/fanout2126/X'
       and net 'u_readout_engine/net2121' at grid (2358000, 1616400): found route to 1 pins, expected 8
@@ -23,50 +76,11 @@ Two trials on copies of that round's database separated the cause. With no delay
 (``DELAY_CELL_REACH`` raised out of reach) it failed in the same way, and with ``estimate_parasitics
 -placement`` ahead of the repair it routed through. Hold repair had split the net, and the repair after it
 rebuilt the net from its old global route. The top's ECO script (flow/aflao_rast/eco.tcl) is the common one
-with that step added (commit 7231000). The partition's ECO command lines at 7231000 are the same as at
-18289d1, so its stages stand.
+with that step added (commit 7231000). In the single pass at 2383d61 the top's first ECO round ran through
+with that step.
 
-Pass 2, commit 7231000, same build folder
------------------------------------------
-
-``make -j2 signoff`` again. Every stage up to the top's extraction of its routed base was kept by content
-(``inputs unchanged, kept``). The top's two ECO rounds, its views, both sign-off runs, the project's checks,
-the four-state check and the netlist bench ran. The partition's second sign-off run, on the same layout, gave
-the same figures as the first.
-
-.. list-table::
-   :header-rows: 1
-
-   * - stage
-     - rast_channel (s)
-     - aflao_rast (s)
-   * - synthesis
-     - 44
-     - 20
-   * - floorplan
-     - 40
-     - 35
-   * - placement
-     - 291
-     - 328
-   * - clock tree
-     - 120
-     - 71
-   * - routing
-     - 1,234
-     - 637
-   * - finish
-     - 192
-     - 162
-   * - ECO round 1 with its extraction
-     - 991
-     - 558
-   * - ECO round 2 with its extraction
-     - 801
-     - 442
-   * - three Liberty views
-     - 77
-     - 63
+Pass 2, at 7231000 in the same folder, kept every stage up to the top's extraction of its routed base by
+content and ran the rest, 81 minutes.
 
 Sign-off
 --------
@@ -135,7 +149,7 @@ Project checks
      - 4.94% of the partition's cell area, 0.37% of the top's, 4.47% of the whole design's
    * - scan chains
      - 44 chains of 471 to 493 flops, each inside its level; scan shift passes through all 10 chains of the
-       partition and all 44 of the whole design (472 s and 709 s)
+       partition and all 44 of the whole design (571 s and 937 s)
    * - floorplan
      - every item passes on both routed databases
    * - four-state reset
@@ -144,20 +158,21 @@ Project checks
      - ``bist``: BENCH PASS, ``mbist_cycles 10263``, 10,574 cycles for the test; ``workload``: BENCH PASS,
        ``plane_columns_per_cycle 2.000``, ``dropped_samples 0``, ``readout_cycles 8192``
 
-Pass 2 took 81 minutes. The flat run reads the ``ro_ready`` path 0.114 ns tighter than the top's own run
+The flat run reads the ``ro_ready`` path 0.114 ns tighter than the top's own run
 (+0.078 against +0.192 ns). Each run places the input budget at the register nearest the mean clock arrival of
 the sinks that it sees, all 20,897 in the flat run and the top's own in the top's run. The difference was not
 analysed further.
 
-After pass 2, ``make checks-bad-input`` ran the seven bad inputs of tests/cases against the closing build's
+After the closing build, ``make checks-bad-input`` ran the seven bad inputs of tests/cases against its
 extractions, and each failed for its stated reason (``checks-bad-input: 0 cases did not fail as required``),
-the new case with ``scan_en`` held among them.
+the case with ``scan_en`` held among them. ``make pictures`` on the same build wrote the five committed
+pictures of runs/pictures byte for byte.
 
-The resolved SDC of each mode was copied into build/handoff by ``make handoff-sdc`` after pass 2, since that
-target came after commit 7231000. The views that ``make views`` wrote in pass 2 are the hand-off.
+The views that ``make views`` wrote and the resolved SDCs that ``make handoff-sdc`` copied in the closing
+build are the hand-off, in build/handoff of that build folder.
 
 A stricter copy of the kit's antenna deck, which counts no diode that only a higher metal joins, was run by
-hand on build/handoff/aflao_rast.gds (``klayout -b -r``, 32 minutes). It gave 54 markers at three gates at the
+hand on build/handoff/aflao_rast.gds of the two-pass build at 7231000, not on the single pass's GDS (``klayout -b -r``, 32 minutes). It gave 54 markers at three gates at the
 west edge of the spine, near (2117, 2571), (2124, 1067) and (2116, 727) um, with cumulative ratios of 200.41,
 200.28 and 200.16 against 200. Sign-off's antenna check passed at both levels.
 

@@ -229,7 +229,7 @@ before the clock tree. Area is standard-cell area without macros. A dash means t
      - r10_host_links, r11_delay_cells
    * - closing build
      - ``rast_channel``
-     - d485a6a, flow 18289d1
+     - d485a6a, flow 2383d61 (one pass from an empty folder; same figures as the two-pass build at 7231000)
      - GDS, full sign-off and ``--release``
      - +0.260 (sign-off)
      - 0
@@ -240,7 +240,7 @@ before the clock tree. Area is standard-cell area without macros. A dash means t
      - r12_closing
    * - closing build
      - ``aflao_rast``
-     - d485a6a, flow 7231000
+     - d485a6a, flow 2383d61 (one pass from an empty folder; same figures as the two-pass build at 7231000)
      - GDS, full sign-off and ``--release``
      - +0.192 (sign-off)
      - 0

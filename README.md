@@ -11,17 +11,17 @@ per bank, with memory BIST and full scan.
 
 ![aflao_rast routed, with the four rast_channel partitions drawn in from their own layout: SRAMs grey, standard cells coloured by unit; the spine in the middle holds the readout engine (pink), command decoder (green), BIST controller (red) and acquisition input (orange)](runs/pictures/aflao_rast_merged.png)
 
-Status: release 1.0
--------------------
+Status: release 1.0, figures from commit 2383d61
+-------------------------------------------------
 
 Both levels are signed off. `signoff run` ends in `SIGNOFF PASS` on `rast_channel` (29 checks) and on
 `aflao_rast` (30 checks, the levels check against the partition's passing run among them), and
-`signoff run --release` passes on both. The figures below come from the closing build at commit 7231000
-(runs/r12_closing.rst), at 8 threads. That build was made in two passes in one build folder. A
-`make signoff` from an empty folder at commit 18289d1 built and signed off the partition and routed the
-top, and then stopped in the top's first ECO round (`RSZ-0074`). The fix (commit 7231000) touched only the
-top's ECO script, so `make signoff` at 7231000 kept every earlier stage by content and ran from the top's
-ECO onwards. A single `make signoff` from an empty folder at 7231000 or later has not been run end to end.
+`signoff run --release` passes on both. The figures below come from the closing build: one `make -j2 signoff`
+in a fresh clone of commit 2383d61, with build/ a link to an empty folder, at 8 flow threads and 6 sign-off
+threads, from synthesis to the netlist bench in 3 h 12 min (runs/r12_closing.rst). The `--release` runs,
+`make checks-bad-input` and the long-net reports ran afterwards on that build. Its figures are the same as
+those of the earlier two-pass build at 7231000, whose flow files it shares, and the record that it wrote to
+runs/signoff.csv is the committed one, value for value.
 The RTL is frozen at commit d485a6a, as the specification states. signoff/pending is empty.
 
 | target | required | measured (closing build) | state |
@@ -58,13 +58,12 @@ models from Liberty, no timing). In the closing build both passed, with the figu
 
 Open, or not judged by any run here:
 
-* A single `make signoff` from an empty folder at the release commit (see above).
 * The kit's extra DRC rule decks, which the release bar leaves out for designs of over 10,000 cells
   (`extra_rules = false`), the density rules (no metal fill is drawn), and static IR drop from real supply
   pads.
 * A stricter copy of the kit's antenna deck, which counts no diode that only a higher metal joins, was run
-  once by hand on the closing build's top GDS (33 minutes). It marks three gates at the west edge of the
-  spine, with cumulative ratios of 200.16, 200.28 and 200.41 against the limit of 200. Sign-off's antenna
+  once by hand on the top GDS of the two-pass build at 7231000 (33 minutes), not on the closing build's.
+  It marks three gates at the west edge of the spine, with cumulative ratios of 200.16, 200.28 and 200.41 against the limit of 200. Sign-off's antenna
   check passes at both levels. The three gates stay as they are in this release.
 * The partition's ECO rounds ran the common ECO script, in which the repair after hold repair reads the
   global routes. At the top that repair stopped on `RSZ-0074`, and the top's script re-estimates the nets
