@@ -1,5 +1,6 @@
 # Aflao-RAST build. Every result is rebuilt from the committed sources and the installed tools.
-# `make` builds the hand-off views; `make ci` is the test command; `make signoff` is the full sign-off.
+# `make` builds the hand-off views of release 1.0 and `make views-status_clear` those of release 1.1;
+# `make ci` is the test command; `make signoff` is the full sign-off of both releases.
 
 SHELL := /bin/bash
 JOBS ?= 8
@@ -11,6 +12,7 @@ all: views
 
 include flow/flow.mk
 include flow/checks.mk
+include eco/status_clear/eco.mk
 
 # bench, coverage and mutants on the RTL
 .PHONY: bench
@@ -124,7 +126,8 @@ pictures:
 	  PICTURE_BOXES=build/pictures/merged.boxes openroad -no_init -no_splash -exit scripts/layout_boxes.tcl >build/pictures/merged.log 2>&1
 	$${PYTHON_EXE:-python3} scripts/layout_picture.py build/pictures/merged.boxes runs/pictures/aflao_rast_merged.png
 
-# full sign-off of both levels and the project's own checks
+# full sign-off of both levels of release 1.0, of the status_clear ECO (release 1.1), and
+# the project's own checks on each
 # The partition's whole run goes to the default folder, where the top's levels check finds
 # it. It needs only the partition's layout, so under make -j it runs beside the top's flow.
 # Each full run writes its figures to runs/signoff.csv.
@@ -139,8 +142,9 @@ signoff-aflao_rast: aflao_rast-abstract signoff-rast_channel
 	signoff run signoff/aflao_rast.toml -j $(SIGNOFF_JOBS) --record
 
 .PHONY: signoff
-signoff: views signoff-rast_channel signoff-aflao_rast
+signoff: views signoff-rast_channel signoff-aflao_rast views-status_clear signoff-status_clear
 	$(MAKE) --no-print-directory handoff-sdc
+	$(MAKE) --no-print-directory handoff-sdc-status_clear
 	$(MAKE) --no-print-directory checks
 	scripts/four_state.sh
 	scripts/netlist_bench.sh bist workload

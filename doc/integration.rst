@@ -86,6 +86,27 @@ The acquisition budget is short because the ADC capture block is adjacent. The c
 longer because the display memory controller is far away. ``rst_n`` has no budget. It may be asserted at
 any time, and its release is synchronized inside the block.
 
+In the closing build of release 1.0 (commit 2383d61) the command and readout budgets leave the slack below at
+the slow corner, in ``func`` and ``bist`` alike. The figures come from the flat timing check of ``make checks``,
+which counts each budget from a register whose clock arrives at 3.664 ns, 3 ps before the mean insertion delay
+of 3.667 ns given above. The top's sign-off run reads +0.192 ns on the same input path, because it times the
+partitions by their Liberty views, so only the top's own registers can serve as its reference, and because
+it reads the flow platform's copy of the standard-cell library, which has no pin capacitance ranges
+(runs/r14_port_reference.rst).
+
+.. list-table:: Worst ``cmd_*`` and ``ro_*`` paths, flat timing check, slow corner
+   :header-rows: 1
+
+   * - Direction
+     - Path
+     - Slack
+   * - input
+     - ``ro_ready`` to ``u_readout_engine/ro_data[61]``
+     - +0.078 ns
+   * - output
+     - ``u_readout_engine/ro_data[11]`` to ``ro_data[11]``
+     - +2.129 ns
+
 
 Partition budgets
 -----------------

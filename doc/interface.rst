@@ -113,7 +113,7 @@ Top-level ports
    * - ``stat_cmd_error``
      - out
      - 1
-     - sticky, a command packet was dropped
+     - a command packet was dropped, cleared by a CLEAR packet
 
 ``SCAN_CHAINS`` is ``SCAN_CHAINS_TOP + 4 * SCAN_CHAINS_CHANNEL``. Bits ``[SCAN_CHAINS_TOP-1:0]`` are the top's
 own chains, followed by the chains of channel 0, 1, 2 and 3 in that order, ``SCAN_CHAINS_CHANNEL`` bits each.
@@ -163,7 +163,7 @@ word followed by ``count`` data words and ends at the word with ``cmd_last`` at 
    * - Bits
      - Field
    * - ``[31:28]``
-     - opcode: 1 WRITE, 2 COMMIT, 3 READOUT, all others refused
+     - opcode: 1 WRITE, 2 COMMIT, 3 READOUT, 4 CLEAR, all others refused
    * - ``[27:24]``
      - channel mask, bit N selects channel N
    * - ``[23:16]``
@@ -191,13 +191,50 @@ word followed by ``count`` data words and ends at the word with ``cmd_last`` at 
    * - READOUT
      - requests a readout of all planes, the mask is ignored
      - ``count`` is not 0
+   * - CLEAR
+     - clears ``stat_cmd_error``, the mask is ignored
+     - ``count`` is not 0
 
 A packet must hold exactly ``1 + count`` words. A short packet (``cmd_last`` early), a long one (words past the
 count are taken and discarded until ``cmd_last``), a refused opcode and a refused value all have the same
 outcome. The whole packet is dropped at its ``cmd_last`` and ``stat_cmd_error`` is set. Nothing of a dropped
 packet takes effect, and the next word is taken as a header. A good packet takes effect after its
-``cmd_last``, and packets take effect in the order they arrive. For COMMIT and READOUT the header is the only
-word and carries ``cmd_last``, and the address field is ignored.
+``cmd_last``, and packets take effect in the order they arrive. For COMMIT, READOUT and CLEAR the header is the
+only word and carries ``cmd_last``, and the address field is ignored.
+
+CLEAR is new in release 1.1. Release 1.0 refuses opcode 4 like opcodes 0 and 5 to 15, and its
+``stat_cmd_error`` falls only at reset. A CLEAR issues no register write and no commit, and it does not change a
+running readout or a pending readout request. Because packets take effect in order, ``stat_cmd_error`` after a
+run of packets is set by the last one to end:
+
+.. list-table:: ``stat_cmd_error`` after a run of packets
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Packets, in the order they end
+     - Release 1.0
+     - Release 1.1
+   * - a dropped packet, then a CLEAR
+     - 1
+     - 0
+   * - a CLEAR, then a dropped packet
+     - 1
+     - 1
+   * - a CLEAR offered in the first cycle after reset, with no packet before it
+     - 1
+     - 0
+   * - a CLEAR with ``count`` not 0, of any length
+     - 1
+     - 1
+   * - a CLEAR with ``count`` 0 and more than one word
+     - 1
+     - 1
+   * - a header-only packet with opcode 0 or 5 to 15
+     - 1
+     - 1
+   * - a CLEAR offered in BIST mode
+     - 0, not taken
+     - 0, not taken
 
 The decoder holds a whole packet, at most eight words, before it acts on it, and ``cmd_ready`` may be low while
 it issues the writes. ``cmd_ready`` is low during reset, during the post-reset clear and always in BIST mode.
@@ -294,7 +331,7 @@ Status
    * - ``cmd_ready``
      - low in reset, during the post-reset clear, in BIST mode, and while the decoder issues a packet
    * - ``stat_cmd_error``
-     - set when a packet is dropped, cleared only by reset
+     - set when a packet is dropped, cleared by a CLEAR packet and by reset
    * - ``stat_overflow[N]``
      - set when an arbiter queue of channel N overflows, cleared only by reset, never set in legal use
    * - ``mbist_done``
@@ -305,6 +342,9 @@ Status
      - the lowest-numbered failing bank of partition N, 0 if none, valid while ``mbist_done`` is high
 
 The macro of bank ``B`` in partition ``N`` is ``u_channelN/g_bank[B].u_sram/u_macro``.
+
+``stat_overflow`` is held in the partitions, which release 1.1 leaves unchanged, so CLEAR has no effect on it
+and only reset clears it.
 
 
 Memory BIST
@@ -519,6 +559,12 @@ inside such a window the order is free.
        the current one's ``ro_last`` transfers.
    * - WRITE or COMMIT during a readout
      - accepted. A commit completes once both views of the channel are idle and drained.
+   * - CLEAR during a readout, or with a readout request pending
+     - accepted. The readout and the pending request go on unchanged.
+   * - CLEAR between a WRITE and its COMMIT
+     - accepted. The shadow and committed sets are unchanged, and the COMMIT applies the WRITE as usual.
+   * - CLEAR and a dropped packet in a row
+     - ``stat_cmd_error`` ends at 0 if the CLEAR ends last, and at 1 if the dropped packet does.
    * - trigger on a held channel
      - refused, and queued starts that have not begun are cancelled, in views with a ratio below 16.0. Views
        with a ratio of 16.0 or more accept it.

@@ -39,7 +39,7 @@ by the ``readout_engine``, which collects the beats of the four partitions and s
      - two register stages per acquisition route
    * - ``aflao_rast``
      - ``command_decoder``
-     - command packets, register writes, commit, readout requests
+     - command packets, register writes, commit, readout requests, ``stat_cmd_error``
    * - ``aflao_rast``
      - ``readout_engine``
      - readout sequencing, trigger holds, credit FIFOs, ``ro_`` link
@@ -102,6 +102,23 @@ Each partition numbers the samples with a free-running 32-bit position counter t
 cycle. Positions are compared by the sign of their 32-bit difference, so only relative positions matter. The
 largest distance ever compared is a delay (below 65,536) plus five sweeps of at most 65,536 samples each,
 which is far inside the 2^31 range of the comparison.
+
+
+Command decoder
+---------------
+
+The ``command_decoder`` registers every word that it takes, and keeps the header fields and up to seven data
+words of the packet. It judges the packet in the cycle after its ``cmd_last`` is taken, by the rules of the
+interface specification. A good WRITE is issued as one register write per cycle on the ``cfg_`` ports of the
+channels in the mask, and a good COMMIT as one write to address 7. A good READOUT sets the single pending
+readout request, which the ``readout_engine`` accepts when it can start a readout. ``cmd_ready`` is low in the
+cycle after every ``cmd_last`` and stays low until the last write of the packet is issued.
+
+Every dropped packet sets ``stat_cmd_error``. From release 1.1 on, a good CLEAR (opcode 4, ``count`` 0,
+header only) clears it. A CLEAR is judged like a READOUT, but it issues no write and leaves the pending readout
+request alone, so the flag is its only effect. The flag follows the packets in the order they end, and the last
+one decides its value. Release 1.1 leaves the partitions unchanged, so ``stat_overflow`` is still cleared only
+by reset.
 
 
 Configuration sets
@@ -727,6 +744,11 @@ To meet the first three rows, the path from the command or readout event to the 
 ``window_control`` is no shorter than the trigger's own path from ``acqN`` and at most 24 cycles longer. The
 hold drop is timed the same way from the beat's transfer on ``ro``.
 
+Two timings of the command link are exact. After a READOUT or a CLEAR that ends at edge ``t``, no word is taken
+at ``t + 1`` and ``cmd_ready`` is high again for ``t + 2``. ``stat_cmd_error`` takes the outcome of a packet
+that ends at edge ``t`` at edge ``t + 1``, 1 for a dropped packet and 0 for a CLEAR. Other packets leave it as
+it is.
+
 A sample counts as dropped when a column of a sweep that has begun does not reach the planes. Refused
 triggers, and queued starts cancelled by a hold, drop no sample.
 
@@ -1054,4 +1076,8 @@ The RTL is frozen at commit d485a6a. Both levels were routed and repaired on tha
 on each. The misses that these runs found called for no RTL change: each was addressed in the flow, the
 constraints or the ECO stages, and those still open are listed in signoff/pending. A later RTL change needs a reason from a report, a review finding or a failing test, and
 is recorded with that reason in the run records.
+
+Release 1.1 changes the command decoder by one functional ECO, ``status_clear``, which adds the CLEAR packet.
+The frozen RTL stays as it is. The change is a patch in eco/status_clear/ that the build applies to a copy,
+and the layout change is a script on the routed release 1.0 top, so release 1.0 is still rebuilt exactly.
 
