@@ -178,3 +178,105 @@ west edge of the spine, near (2117, 2571), (2124, 1067) and (2116, 727) um, with
 
 Not run: the kit's extra DRC rule decks (left out by ``extra_rules = false``, as the release bar does for
 designs of over 10,000 cells), the density rules (no fill is drawn), and IR drop from real supply pads.
+
+
+Release 1.0 targets
+-------------------
+
+The README's table of release 1.0, measured on this closing build, as it stood before release 1.1.
+
+.. list-table:: Release 1.0 targets and the closing build
+   :header-rows: 1
+
+   * - target
+     - required
+     - measured (closing build)
+     - state
+   * - testbench on RTL, 12 runs
+     - all pass
+     - 12 of 12 pass, also from random power-up states (sign-off bench check, both levels)
+     - closed
+   * - columns per cycle per plane (``bench_plane_columns_per_cycle``)
+     - at least 2.0
+     - 2.0 on the RTL (sign-off), 2.0 on the routed netlists of both levels (``make netlist-bench``)
+     - closed
+   * - dropped samples (``bench_dropped_samples``)
+     - 0
+     - 0 on the RTL, 0 on the routed netlists
+     - closed
+   * - readout, first to last beat (``bench_readout_cycles``)
+     - at most 8,192
+     - 8,192
+     - closed
+   * - BIST run (``bench_mbist_cycles``)
+     - at most 11,000
+     - 10,263 on the RTL and on the routed netlists (``make netlist-bench``: 10,574 cycles for the whole test)
+     - closed
+   * - RTL coverage, lines and branches
+     - 90%
+     - passed (sign-off coverage check, both levels)
+     - closed
+   * - mutants caught
+     - 85% of 30, 70% of 20 control
+     - passed at both levels: partition 28 of 30 and 16 of 20, its 6 survivors each with a proof or a reason (runs/r08_mutants.rst); top 27 of 30 and 18 of 20, its 5 survivors listed below
+     - closed
+   * - partition size
+     - about 16,000 cells (estimate), 32,000 ceiling
+     - 24,586 synthesized cells
+     - over the estimate, inside the ceiling
+   * - top size
+     - about 12,000 cells (estimate), 24,000 ceiling
+     - 8,504 synthesized cells
+     - within the estimate
+   * - partition outline (``die_area_um2``)
+     - at most 2,890,000 um2
+     - 2,883,130 um2
+     - closed
+   * - top outline (``die_area_um2``)
+     - at most 13,180,000 um2
+     - 13,174,000 um2
+     - closed
+   * - setup and hold, func, bist and shift, slow, typical and fast
+     - no violation
+     - partition +0.260 / +0.097 ns; top +0.192 / +0.150 ns (sign-off, each level through its own views; ``scan_en`` timed in shift)
+     - closed
+   * - flat timing across both levels
+     - no violation
+     - ``make checks``, sign-off extractions of both levels, four partition copies: setup +0.078 ns (slow, ``ro_ready`` to ``ro_data[61]``), hold +0.247 ns (slow), +0.147 ns (typical) and +0.063 ns (fast) in func and bist; shift setup +13.492 ns with ``scan_en`` timed (its own paths +13.492 / +1.054 ns slow, +19.911 / +0.309 ns fast); no unannotated net; worst path through a partition pin +7.556 ns setup, +0.407 ns hold
+     - closed
+   * - clock insertion delay / skew across both levels
+     - 5.1 ns / 0.6 ns
+     - latest sink 3.803 ns, skew 0.405 ns over 20,897 sinks at the slow corner; 2.479 / 0.256 ns typical; 1.757 / 0.191 ns fast; mean insertion by corner in doc/integration.rst
+     - closed
+   * - hold buffers
+     - under 10% of cell area
+     - partition 4.94%, top 0.37%, whole design 4.47% (``make checks``)
+     - closed
+   * - scan chains
+     - at most 500 flops, within 10%
+     - partition 10 chains of 471 to 472 flops, top 4 chains of 492 to 493, 44 chains of 471 to 493 over the whole design, each inside its level; scan shift passes through all 10 chains of the partition's netlist and all 44 of the whole design (``make checks``)
+     - closed
+   * - outline, utilization, channels, pins
+     - the specification's floorplan
+     - ``make checks``, every item passes on both routed databases: partition core 2,057 x 1,376 um at 52.0% utilization at floorplan, banks in their planned corners; top with the four copies at their planned corners and orientations, spine 275.0 um, channels 45.4 um, edge margins 40.0, 40.0, 49.6 and 50.4 um, acquisition pins 35, 35 and 70 per corridor
+     - closed
+   * - slew, capacitance and fanout
+     - Liberty's and the SDC's limits
+     - no pin over at either level; worst capacitance at the slow corner 277 fF of 300 (partition), 227 fF of 300 (top)
+     - closed
+   * - static IR drop
+     - 1.5% per level
+     - 0.045% (partition), 0.076% (top), supplies ideal at each level's top pins
+     - closed
+   * - DRC and LVS
+     - clean
+     - clean at both levels (main, back-end and well decks; LVS)
+     - closed
+   * - four-state reset check
+     - every control register reset
+     - no unknown control output in func or bist (``scripts/four_state.sh``)
+     - closed
+   * - hand-off views
+     - built by ``make``
+     - all in build/handoff from the closing build (listed in the README)
+     - closed

@@ -249,3 +249,47 @@ before the clock tree. Area is standard-cell area without macros. A dash means t
      - clean
      - 265,967
      - r12_closing
+   * - port reference
+     - ``aflao_rast``
+     - d485a6a, closing build of 2383d61
+     - analysis of the ``ro_ready`` path in sign-off and in the flat check
+     - +0.192 (sign-off), +0.078 (flat check)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r14_port_reference
+   * - status_clear ECO, first run
+     - ``aflao_rast``
+     - d485a6a with eco/status_clear/rtl.patch
+     - ECO routed, stopped in the report stage (STA-1670: the ``clk`` port net lost its first segment)
+     - -
+     - -
+     - -
+     - 0
+     - 0 (router)
+     - -
+     - r15_status_clear
+   * - status_clear ECO, second run
+     - ``aflao_rast``
+     - d485a6a with eco/status_clear/rtl.patch
+     - GDS, sign-off stopped reading the netlist (a new cell and its net had one name)
+     - -
+     - -
+     - -
+     - 0
+     - 0 (router)
+     - -
+     - r15_status_clear
+   * - status_clear ECO
+     - ``aflao_rast_status_clear``
+     - d485a6a with eco/status_clear/rtl.patch, flow 59d2478 on the closing build of 2383d61
+     - GDS, full sign-off
+     - +0.192 (sign-off)
+     - 0
+     - +0.150
+     - 0
+     - clean
+     - 266,053
+     - r15_status_clear

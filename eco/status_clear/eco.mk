@@ -108,8 +108,8 @@ views-status_clear: status_clear-extract
 	python3 scripts/macro_map.py --partition-netlist $(call handoff_results,rast_channel)/6_final.v \
 	  --top-netlist $(STATUS_CLEAR_RESULTS)/6_final.v --scan-reports build/handoff_scan_status_clear \
 	  --out $(STATUS_CLEAR_HANDOFF)/macro_map.rst
-	cmp -s $(STATUS_CLEAR_HANDOFF)/macro_map.rst doc/macro_map.inc || \
-	  echo "views-status_clear: the macro map of the ECO differs from doc/macro_map.inc"
+	cmp -s <(sed 1,3d $(STATUS_CLEAR_HANDOFF)/macro_map.rst) <(sed 1,3d doc/macro_map.inc) || \
+	  echo "views-status_clear: below its header, the macro map of the ECO differs from doc/macro_map.inc"
 
 .PHONY: handoff-sdc-status_clear
 handoff-sdc-status_clear:

@@ -11,50 +11,62 @@ per bank, with memory BIST and full scan.
 
 ![aflao_rast routed, with the four rast_channel partitions drawn in from their own layout: SRAMs grey, standard cells coloured by unit; the spine in the middle holds the readout engine (pink), command decoder (green), BIST controller (red) and acquisition input (orange)](runs/pictures/aflao_rast_merged.png)
 
-Status: release 1.0, figures from commit 2383d61
--------------------------------------------------
+Status: release 1.1, figures from commit 59d2478
+------------------------------------------------
 
-Both levels are signed off. `signoff run` ends in `SIGNOFF PASS` on `rast_channel` (29 checks) and on
-`aflao_rast` (30 checks, the levels check against the partition's passing run among them), and
-`signoff run --release` passes on both. The figures below come from the closing build: one `make -j2 signoff`
-in a fresh clone of commit 2383d61, with build/ a link to an empty folder, at 8 flow threads and 6 sign-off
-threads, from synthesis to the netlist bench in 3 h 12 min (runs/r12_closing.rst). The `--release` runs,
-`make checks-bad-input` and the long-net reports ran afterwards on that build. Its figures are the same as
-those of the earlier two-pass build at 7231000, whose flow files it shares, and the record that it wrote to
-runs/signoff.csv is the committed one, value for value.
-The RTL is frozen at commit d485a6a, as the specification states. signoff/pending is empty.
+Release 1.1 is release 1.0 with one functional ECO at the top, `status_clear`. Opcode 4 of the command link
+becomes CLEAR, a header-only packet that clears `stat_cmd_error`, which release 1.0 holds until reset
+(doc/interface.rst). The RTL, testbench and flow of release 1.0 are unchanged, so `make` still rebuilds it
+exactly. The RTL and testbench changes are patches in eco/status_clear/ that make applies to a copy under
+build/, and the layout change is a script that adds nine gates on the routed release 1.0 top and routes
+their nets (runs/r15_status_clear.rst). The partition is that of release 1.0.
 
-| target | required | measured (closing build) | state |
+`signoff run` ends in `SIGNOFF PASS` on `rast_channel` (29 checks), on `aflao_rast` (30 checks) and on
+`aflao_rast_status_clear` (31 checks, the frozen check and the ECO's own targets among them), and
+`signoff run --release` passes on all three (30, 31 and 32 checks, release 1.0 on its closing build).
+The figures of release 1.1 come from the ECO built and signed off at commit 59d2478 in a copy of the
+closing build of release 1.0 (runs/r12_closing.rst), in which every release 1.0 stage was kept because its
+inputs are unchanged. The partition's figures and those that release 1.1 shares with 1.0 come from that
+closing build. One `make -j2 signoff` of commit 59d2478 from an empty folder, the run that the release
+needs, had not finished when these figures were written.
+`make` builds release 1.0 and its views, `make views-status_clear` release 1.1 and its views, and
+`make -j2 signoff` builds and signs off both.
+signoff/pending is empty.
+
+| target | required | measured, release 1.1 | state |
 |---|---|---|---|
-| testbench on RTL, 12 runs | all pass | 12 of 12 pass, also from random power-up states (sign-off bench check, both levels) | closed |
-| columns per cycle per plane (`bench_plane_columns_per_cycle`) | at least 2.0 | 2.0 on the RTL (sign-off), 2.0 on the routed netlists of both levels (`make netlist-bench`) | closed |
-| dropped samples (`bench_dropped_samples`) | 0 | 0 on the RTL, 0 on the routed netlists | closed |
+| testbench on RTL, 12 runs | all pass | 12 of 12 pass on the patched RTL, the `status_clear` test in the `commands` run (sign-off bench check) | closed |
+| columns per cycle per plane (`bench_plane_columns_per_cycle`) | at least 2.0 | 2.0 on the RTL, 2.0 on the ECO top's and the partitions' routed netlists | closed |
+| dropped samples (`bench_dropped_samples`) | 0 | 0 on the RTL and on the routed netlists | closed |
 | readout, first to last beat (`bench_readout_cycles`) | at most 8,192 | 8,192 | closed |
-| BIST run (`bench_mbist_cycles`) | at most 11,000 | 10,263 on the RTL and on the routed netlists (`make netlist-bench`: 10,574 cycles for the whole test) | closed |
-| RTL coverage, lines and branches | 90% | passed (sign-off coverage check, both levels) | closed |
-| mutants caught | 85% of 30, 70% of 20 control | passed at both levels: partition 28 of 30 and 16 of 20, its 6 survivors each with a proof or a reason (runs/r08_mutants.rst); top 27 of 30 and 18 of 20, its 5 survivors listed below | closed |
+| BIST run (`bench_mbist_cycles`) | at most 11,000 | 10,263 on the RTL and on the routed netlists | closed |
+| RTL coverage, lines and branches | 90% | top 98.95% and 98.79%, partition passed as in release 1.0 | closed |
+| mutants caught | 85% of 30, 70% of 20 control | top 27 of 30 and 18 of 20 on the patched RTL, partition 28 of 30 and 16 of 20; survivors listed below | closed |
+| ECO: cells added, moved, nets rerouted | at most 60, 0, at most 200 | 9, 0, 35 (no cell removed or resized; ports, clock tree, placement, pins, pin order and outline unchanged) | closed |
+| ECO equivalence | the patched RTL | the ECO netlist against the synthesis of the patched RTL, and against that RTL (sign-off) | closed |
 | partition size | about 16,000 cells (estimate), 32,000 ceiling | 24,586 synthesized cells | over the estimate, inside the ceiling |
-| top size | about 12,000 cells (estimate), 24,000 ceiling | 8,504 synthesized cells | within the estimate |
+| top size | about 12,000 cells (estimate), 24,000 ceiling | 8,514 synthesized cells | within the estimate |
 | partition outline (`die_area_um2`) | at most 2,890,000 um2 | 2,883,130 um2 | closed |
-| top outline (`die_area_um2`) | at most 13,180,000 um2 | 13,174,000 um2 | closed |
+| top outline (`die_area_um2`) | at most 13,180,000 um2 | 13,174,300 um2 | closed |
 | setup and hold, func, bist and shift, slow, typical and fast | no violation | partition +0.260 / +0.097 ns; top +0.192 / +0.150 ns (sign-off, each level through its own views; `scan_en` timed in shift) | closed |
-| flat timing across both levels | no violation | `make checks`, sign-off extractions of both levels, four partition copies: setup +0.078 ns (slow, `ro_ready` to `ro_data[61]`), hold +0.247 ns (slow), +0.147 ns (typical) and +0.063 ns (fast) in func and bist; shift setup +13.492 ns with `scan_en` timed (its own paths +13.492 / +1.054 ns slow, +19.911 / +0.309 ns fast); no unannotated net; worst path through a partition pin +7.556 ns setup, +0.407 ns hold | closed |
-| clock insertion delay / skew across both levels | 5.1 ns / 0.6 ns | latest sink 3.803 ns, skew 0.405 ns over 20,897 sinks at the slow corner; 2.479 / 0.256 ns typical; 1.757 / 0.191 ns fast; mean insertion by corner in doc/integration.rst | closed |
-| hold buffers | under 10% of cell area | partition 4.94%, top 0.37%, whole design 4.47% (`make checks`) | closed |
-| scan chains | at most 500 flops, within 10% | partition 10 chains of 471 to 472 flops, top 4 chains of 492 to 493, 44 chains of 471 to 493 over the whole design, each inside its level; scan shift passes through all 10 chains of the partition's netlist and all 44 of the whole design (`make checks`) | closed |
-| outline, utilization, channels, pins | the specification's floorplan | `make checks`, every item passes on both routed databases: partition core 2,057 x 1,376 um at 52.0% utilization at floorplan, banks in their planned corners; top with the four copies at their planned corners and orientations, spine 275.0 um, channels 45.4 um, edge margins 40.0, 40.0, 49.6 and 50.4 um, acquisition pins 35, 35 and 70 per corridor | closed |
+| flat timing across both levels | no violation | `make checks-status_clear`, sign-off extractions of the ECO top and the partition, four partition copies: setup +0.078 ns (slow, `ro_ready` to `ro_data[61]`), hold +0.247 ns (slow), +0.147 ns (typical) and +0.063 ns (fast) in func and bist; shift setup +13.491 ns with `scan_en` timed (its own paths +13.491 / +1.054 ns slow, +19.911 / +0.309 ns fast); no unannotated net | closed |
+| clock insertion delay / skew across both levels | 5.1 ns / 0.6 ns | latest sink 3.803 ns, skew 0.405 ns over 20,897 sinks at the slow corner; 2.479 / 0.256 ns typical; 1.757 / 0.191 ns fast | closed |
+| hold buffers | under 10% of cell area | partition 4.94%, ECO top 0.37%, whole design 4.47% (`make checks-status_clear`) | closed |
+| scan chains | at most 500 flops, within 10% | partition 10 chains of 471 to 472 flops, top 4 chains of 492 to 493, 44 chains of 471 to 493 over the whole design; scan shift passes through all 10 chains of the partition's netlist and all 44 of the ECO top with the partitions (`make checks-status_clear`) | closed |
+| outline, utilization, channels, pins | the specification's floorplan | every item passes on both routed databases with the figures of release 1.0: partition core 2,057 x 1,376 um, banks in their planned corners; top with the four copies at their planned corners and orientations, spine 275.0 um, channels 45.4 um, edge margins 40.0, 40.0, 49.6 and 50.4 um, acquisition pins 35, 35 and 70 per corridor | closed |
 | slew, capacitance and fanout | Liberty's and the SDC's limits | no pin over at either level; worst capacitance at the slow corner 277 fF of 300 (partition), 227 fF of 300 (top) | closed |
 | static IR drop | 1.5% per level | 0.045% (partition), 0.076% (top), supplies ideal at each level's top pins | closed |
 | DRC and LVS | clean | clean at both levels (main, back-end and well decks; LVS) | closed |
-| four-state reset check | every control register reset | no unknown control output in func or bist (`scripts/four_state.sh`) | closed |
-| hand-off views | built by `make` | all in build/handoff from the closing build (table below) | closed |
+| four-state reset check | every control register reset | no unknown control output in func or bist on the patched RTL | closed |
+| hand-off views | built by make | release 1.1 in build/handoff_status_clear (`make views-status_clear`), release 1.0 in build/handoff (`make views`) | closed |
 
-Gate-level simulation. Sign-off's gatesim check ran all 12 bench runs, `bist` and `bist_fault` among them,
-at each level on that level's synthesized and routed netlists with the other level as RTL: at the partition
-the routed `rast_channel` netlist inside the RTL top, and at the top the routed `aflao_rast` netlist with the
-four partitions as RTL. No sign-off run holds all five routed netlists at once, so `make netlist-bench` runs
-the `bist` and `workload` tests on the top's and the four partitions' routed netlists together (kit cell
-models from Liberty, no timing). In the closing build both passed, with the figures in the table above.
+The targets of release 1.0 and the figures of its closing build are kept in runs/r12_closing.rst.
+
+Gate-level simulation. Sign-off's gatesim check ran all 12 bench runs at each level on that level's
+synthesized and routed netlists with the other level as RTL. No sign-off run holds all five routed netlists
+at once, so the netlist bench runs the `bist`, `workload` and `status_clear` tests on the ECO top's and the
+four partitions' routed netlists together (kit cell models from Liberty, no timing), and the `bist` and
+`workload` tests on those of release 1.0. All passed.
 
 Open, or not judged by any run here:
 
@@ -70,16 +82,23 @@ Open, or not judged by any run here:
   from placement first (runs/r11_delay_cells.rst). The common script should take the same step at the next
   rebuild of the partition.
 * The top's mutant run passes its bars (27 of 30 general, 18 of 20 control) and keeps five survivors
-  (runs/r13_top_mutants.rst). Mutant 109 (the decoder's `word_valid` not reset) is proved to change no
+  (runs/r13_top_mutants.rst), the same five on the patched RTL of release 1.1, where 107 is numbered 106. Mutant 109 (the decoder's `word_valid` not reset) is proved to change no
   output. For mutant 0 (a constant bit of the window control's start queue) the invariant it rests on is
   proved and the last step to the outputs is argued. Mutants 8 and 18 can only clear an overflow flag that
   the partition proof of mutant 110 shows never rises. Mutant 107 (`!commit_pending` stuck at 1) changes a
   trigger decision inside the COMMIT window, where the specification leaves the outcome free.
+* The flat check reads the top's worst path, `ro_ready` to `u_readout_engine/ro_data[61]`, at +0.078 ns and
+  the top's sign-off run at +0.192 ns, in both releases. The difference comes from the standard-cell Liberty:
+  sign-off reads the flow platform's copy (revision 0.1.3) and the flat check the kit's copy (0.1.4), whose
+  input pins carry capacitance ranges (runs/r14_port_reference.rst). The budgets of doc/integration.rst are
+  stated from the flat check, the tighter of the two. Which copy both should read is not settled.
+* No mutant of the ECO's sign-off run fell inside the CLEAR term. It is covered by the `status_clear` test,
+  which fails on the release 1.0 RTL, and by seven hand-made faults that it caught (runs/r15_status_clear.rst).
 * Mutants 30 and 31 of the partition stay survivors. Each can move a readout beat by one cycle, which the
   specification leaves free. The proofs of mutants 97, 98, 105 and 110 (`make mutant-proofs`) rest on three
   facts about the partition's inputs that are argued from the RTL, not proved (runs/r08_mutants.rst).
 
-The figures of the closing sign-off runs are recorded in runs/signoff.csv.
+The figures of the closing sign-off runs of both releases are recorded in runs/signoff.csv.
 
 Hand-off views
 --------------
@@ -103,6 +122,12 @@ run.
 LEVEL is `rast_channel` or `aflao_rast`. doc/integration.rst gives the clock assumption, the port and
 partition budgets, the pin edges, the mode sequences and the macro map.
 
+The views of release 1.1 come from the ECO's layout (`make views-status_clear`) and go to
+build/handoff_status_clear: the top's merged GDS, routed netlist, SPEF of each corner, constraint sources,
+pin order and macro map as above, and the resolved SDC of each mode once the ECO's sign-off has run
+(`make handoff-sdc-status_clear`). The partition's views, and the top's LEF and Liberty, are those of
+release 1.0, since the ECO changes no port and no timing arc of the top.
+
 Documents
 ---------
 
@@ -120,16 +145,20 @@ Tools
 The project needs the machine's `signoff` command, which is its sign-off: only `SIGNOFF PASS` is signed
 off. It also needs OpenROAD-flow-scripts with the IHP SG13G2 platform (`$FLOW_HOME`, `$PDK_ROOT`), Yosys with
 read_slang, OpenROAD, OpenSTA, KLayout with its Python module (`$PYTHON_EXE`), Verilator, Icarus Verilog,
-SymbiYosys and Python 3. `make model` needs the Debian package rumur.
+SymbiYosys, Python 3, and `patch` and `cmp` for the patched sources of release 1.1. `make model` needs the
+Debian package rumur.
 
 Commands
 --------
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: `make ci` (bench, coverage and mutants through `signoff`, partition flow to global placement, `signoff --early` on both levels, floorplan check and its bad inputs) |
-| `make` | builds both levels to GDS, through both ECO stages, and the hand-off views in build/handoff/ |
-| `make -j2 signoff` | everything `make` builds, `signoff` at both levels with `--record` (the partition's run beside the top's flow), the resolved SDCs, the project's own checks, the four-state check and the netlist bench |
+| `bash .ci/run` | the test command: `make ci` (bench, coverage and mutants through `signoff`, the bench of release 1.1 on the patched copy, partition flow to global placement, `signoff --early` on both levels, floorplan check and its bad inputs) |
+| `make` | builds both levels of release 1.0 to GDS, through both ECO stages, and its hand-off views in build/handoff/ |
+| `make -j2 signoff` | everything `make` builds, `signoff` at both levels with `--record` (the partition's run beside the top's flow), the resolved SDCs, the project's own checks, the four-state check and the netlist bench; then the same for release 1.1: the ECO's layout, its `signoff` run with `--record`, its views, and the checks, four-state check and netlist bench on it |
+| `make status_clear-layout` | release 1.1: the patched copy of the sources, the synthesis of the patched RTL and the ECO on the routed release 1.0 top (flow variant `status_clear`) |
+| `make signoff-status_clear` | the ECO's `signoff` run and `make checks-status_clear` (the project's checks, the four-state check and the netlist bench on the ECO top) |
+| `make views-status_clear` | the hand-off views of release 1.1 in build/handoff_status_clear |
 | `make checks` | the project's own post-layout checks on the routed levels: flat timing with clock insertion and skew, hold-buffer area, scan chains and scan shift, floorplan |
 | `make checks-bad-input` | runs each of those checks on its bad input in tests/cases and passes only if each fails for its stated reason (all seven did on the closing build) |
 | `make netlist-bench` | the bench's `bist` and `workload` tests on the routed netlists of both levels together |
