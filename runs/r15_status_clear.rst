@@ -239,6 +239,23 @@ with the same reference registers, data path (3.3374 and 3.4053 ns) and capture 
 path, ``ro_data[11]``, reads +2.1292 ns in the flat check. The ECO is far from these paths, so the command
 and readout budgets leave the same slack as in release 1.0 (doc/integration.rst).
 
+Closing build of release 1.1
+----------------------------
+
+One ``make -j2 signoff`` in a fresh clone of commit 59d2478, with build/ a link to an empty folder under
+/var/cache, at 8 flow threads and 6 sign-off threads, ran from 22:05 to 02:27 UTC on 2026-12-22 (4 h 21 min) and
+make exited with status 0. It rebuilt both levels of release 1.0, signed them off and built the ECO on the
+new release 1.0 top. Its ``eco2`` and ``status_clear`` layouts have the same DEF as those of the
+development build above (dates aside) and the same routed netlist, and every figure of its three sign-off
+runs (``SIGNOFF PASS`` with 29, 30 and 31 checks) equals that of the runs recorded above and in
+runs/r12_closing.rst. ``make checks-status_clear``, the four-state check on the patched RTL, the netlist
+bench on the ECO top, ``make checks`` on release 1.0 and its netlist bench passed there with the figures of
+the tables above. ``signoff run --release`` on the ECO configuration then passed on that build (32 checks).
+This build ran beside the development runs, so its stage times (the ECO's synthesis 22 s, its layout
+520 s, its extraction for the views 89 s) are longer than on an idle machine. Its views printed that the
+macro map differs from doc/macro_map.inc, because at 59d2478 the comparison still included the header line
+that names the source netlist. The rest of the map is the same.
+
 Release checks
 --------------
 

@@ -293,3 +293,14 @@ before the clock tree. Area is standard-cell area without macros. A dash means t
      - clean
      - 266,053
      - r15_status_clear
+   * - closing build of release 1.1
+     - ``aflao_rast_status_clear``
+     - d485a6a with eco/status_clear/rtl.patch, flow 59d2478 (one pass from an empty folder)
+     - GDS, full sign-off and ``--release``
+     - +0.192 (sign-off)
+     - 0
+     - +0.150
+     - 0
+     - clean
+     - 266,053
+     - r15_status_clear

@@ -24,11 +24,13 @@ their nets (runs/r15_status_clear.rst). The partition is that of release 1.0.
 `signoff run` ends in `SIGNOFF PASS` on `rast_channel` (29 checks), on `aflao_rast` (30 checks) and on
 `aflao_rast_status_clear` (31 checks, the frozen check and the ECO's own targets among them), and
 `signoff run --release` passes on all three (30, 31 and 32 checks, release 1.0 on its closing build).
-The figures of release 1.1 come from the ECO built and signed off at commit 59d2478 in a copy of the
-closing build of release 1.0 (runs/r12_closing.rst), in which every release 1.0 stage was kept because its
-inputs are unchanged. The partition's figures and those that release 1.1 shares with 1.0 come from that
-closing build. One `make -j2 signoff` of commit 59d2478 from an empty folder, the run that the release
-needs, had not finished when these figures were written.
+The figures come from the closing build of release 1.1: one `make -j2 signoff` in a fresh clone of commit
+59d2478, with build/ a link to an empty folder, at 8 flow threads and 6 sign-off threads, from synthesis to
+the netlist bench in 4 h 21 min, and make exited with status 0 (runs/r15_status_clear.rst). It rebuilt release 1.0
+with the layouts and sign-off figures of its own closing build at 2383d61 (runs/r12_closing.rst), then
+built and signed off the ECO, and the record that its three sign-off runs wrote is the committed
+runs/signoff.csv, value for value. The `--release` run of the ECO ran afterwards on that build, and those of
+release 1.0 on the closing build of 1.0.
 `make` builds release 1.0 and its views, `make views-status_clear` release 1.1 and its views, and
 `make -j2 signoff` builds and signs off both.
 signoff/pending is empty.
