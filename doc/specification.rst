@@ -794,6 +794,12 @@ near the die centre, and the farthest sink inside a partition is about 3.3 mm of
      - 5.1 ns
      - 0.6 ns
 
+Inside the partition the tree builder's tree is finished in three steps before timing repair: a buffer that
+drives more than eight loads has them split behind buffers of its own master (the leaf master where they are
+register clock pins), registers that hang on a buffer of an inner level get a leaf buffer of their own, and
+each clock gate's registers are brought to within 0.05 ns of the ungated registers' mean arrival at the slow
+corner, by a buffer ahead of an early gate or by moving a late gate's clock pin one buffer up the tree.
+
 The macros are on the register tree with no offset. Each macro's four clock pins (``A_CLK``, ``A_BIST_CLK``,
 ``B_CLK``, ``B_BIST_CLK``) share one net. The macro model selects the BIST clock pins by ``*_BIST_EN``, and the
 Liberty times ``A_DOUT`` and ``B_DOUT`` from the functional clock pins only, so one net keeps every mode timed.

@@ -414,3 +414,14 @@ before the clock tree. Area is standard-cell area without macros. A dash means t
      - clean
      - 258,022
      - r19_closing_build
+   * - clock balance, development
+     - ``rast_channel``
+     - 78afaef + clock balance
+     - route (base variant)
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - r20_clock_balance

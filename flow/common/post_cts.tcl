@@ -2,10 +2,18 @@
 # is built, so the constraints are read again before timing repair.
 source $::env(FLOW_DIR)/common/clock_fanout.tcl
 split_clock_fanout 8
+# A level that sets CLOCK_BALANCE_TOLERANCE (ns) has its gated branches balanced
+# (flow/common/clock_fanout.tcl); the top's tree, with no clock gate, is left as built.
+if {[info exists ::env(CLOCK_BALANCE_TOLERANCE)]} {
+  isolate_register_sinks 8
+}
 size_clock_leaves
 
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
+if {[info exists ::env(CLOCK_BALANCE_TOLERANCE)]} {
+  balance_clock_gates $::env(CLOCK_BALANCE_TOLERANCE)
+}
 estimate_parasitics -placement
 
 # long wires

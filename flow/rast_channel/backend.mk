@@ -10,6 +10,11 @@ export CTS_BUF_DISTANCE = 200
 # tree is built every leaf is given this master (flow/common/clock_fanout.tcl). The tree's
 # own leaf choice moved the gated and macro branches up to 0.4 ns off the register tree.
 export CTS_LEAF_BUFFER = sg13g2_buf_4
+# After the fanout split and the leaf sizing, each clock gate's registers are brought to
+# within this (ns) of the ungated registers' mean arrival at the slow corner, or within
+# half a buffer's step (flow/common/clock_fanout.tcl). Release 1.2's first build, without
+# it, had 0.857 ns of skew in the partition and 0.940 ns across the hierarchy.
+export CLOCK_BALANCE_TOLERANCE = 0.05
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC_FILE = $(SDC_FILE)
 export POST_CTS_TCL = $(FLOW_DIR)/common/post_cts.tcl
