@@ -34,6 +34,12 @@ netlist-bench:
 mutant-proofs:
 	scripts/mutant_proofs.sh
 
+# the proofs behind the case analysis on the held BIST mode register in the top's mode constraints
+.PHONY: mode-proofs
+mode-proofs:
+	MUTANT_PROOFS_CASES=tests/cases/mode_proofs MUTANT_PROOFS_BUILD=build/mode_proofs MUTANT_PROOFS_LABEL="MODE PROOFS" \
+	  scripts/mutant_proofs.sh
+
 .PHONY: model
 model:
 	scripts/run_models.sh

@@ -112,4 +112,25 @@ finish stage. The balance left every gate within +0.08 / -0.07 ns of the ungated
      - 1,813
      - 1,829
 
-The sign-off figures of both levels and the flat check come from the closing build that follows this change.
+The held BIST mode in the flat check
+------------------------------------
+
+The closing build's setup miss (-0.618 ns) was not a clock tree miss. It starts at the top's held BIST mode
+register (``u_test_control/mbist_mode_held``) and runs into the partition's ``mbist_mode`` pin, through two
+hold delay cells there (1.27 ns), weak fanout buffers and the write arbiter, to ``sram_a_men``: 9.47 ns of
+data path, with the capture register at the partition's mean arrival. Neither level times that path as a
+one-cycle path: each partition's ``func`` and ``bist`` constraints hold ``mbist_mode`` by case analysis, and
+the partition's flow gives it two cycles. The register loads the pin only while the block is in reset, and
+the pin is stable from the assertion of ``rst_n`` until three cycles after its release (integration notes,
+Reset and mode sequencing).
+
+The top's ``func`` and ``bist`` constraints now hold the register's output at the mode's value (0 and 1),
+with a guard that stops the constraints when the pattern matches no pin; the guard was seen to stop on a
+copy whose pattern names no register. tests/cases/mode_proofs/held_mode proves, with test_mode at 0 and the
+pin held at one value, that the register changes only at an edge in reset and equals the pin's value once
+one edge has passed in reset (``make mode-proofs``: PASS; the variant with the pin left free: FAIL at step
+1). The flat check, run again on 78afaef's sign-off netlists and extraction with these constraints, read a
+setup WNS of +0.327 ns at the slow corner in ``func`` and ``bist`` (it had read -0.618), hold +0.276 ns, and
+still failed on skew (0.940 ns), which the tree change above addresses.
+
+The sign-off figures of both levels and the flat check come from the closing build that follows these changes.

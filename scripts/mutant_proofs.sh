@@ -2,14 +2,16 @@
 # usage: scripts/mutant_proofs.sh [PROOF...]
 # The formal proofs of the mutant survivors of both levels, from tests/cases/mutant_proofs. A proof must
 # end in PASS and its bad-input variant (name ending in _bad) in FAIL. MUTANT_PROOFS_BUILD and
-# MUTANT_PROOFS_TIMEOUT (seconds per proof) override the build folder and the time limit.
+# MUTANT_PROOFS_TIMEOUT (seconds per proof) override the build folder and the time limit;
+# MUTANT_PROOFS_CASES and MUTANT_PROOFS_LABEL run another folder of proofs under its own name.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
-cases=tests/cases/mutant_proofs
+cases=${MUTANT_PROOFS_CASES:-tests/cases/mutant_proofs}
 build=${MUTANT_PROOFS_BUILD:-build/mutant_proofs}
+label=${MUTANT_PROOFS_LABEL:-MUTANT PROOFS}
 
 # p105 has taken from 10 to 28 minutes on one and the same AIG, because pdr shares its time
 # between the two properties by time limits and so depends on the load of the machine
@@ -24,13 +26,13 @@ fi
 for name in "${proofs[@]}"; do
   if [ ! -f "$cases/$name.sby" ]; then
     echo "mutant_proofs: no proof $name in $cases"
-    echo "MUTANT PROOFS FAIL"
+    echo "$label FAIL"
     exit 1
   fi
 done
 if ! command -v sby >/dev/null; then
   echo "mutant_proofs: sby not found"
-  echo "MUTANT PROOFS FAIL"
+  echo "$label FAIL"
   exit 1
 fi
 
@@ -40,13 +42,14 @@ cp "$cases"/*.sv "$cases"/*.sby "$build/"
 
 # mutant copies, each patched from its own copy of the RTL file
 for diff in "$cases"/*.patch; do
+  [ -e "$diff" ] || continue
   name=$(basename "$diff" .patch)
   source=$(sed -n 's|^--- a/||p' "$diff" | head -n 1)
   cp "$source" "$build/$name.sv"
   if ! patch -s --fuzz=0 --no-backup-if-mismatch "$build/$name.sv" <"$diff" >"$build/$name.patch.log" 2>&1; then
     cat "$build/$name.patch.log"
     echo "mutant_proofs: $diff does not apply to $source"
-    echo "MUTANT PROOFS FAIL"
+    echo "$label FAIL"
     exit 1
   fi
 done
@@ -104,8 +107,8 @@ for name in "${proofs[@]}"; do
   fi
 done
 if [ ${#failed[@]} -eq 0 ]; then
-  echo "MUTANT PROOFS PASS ${#proofs[@]} of ${#proofs[@]} in $SECONDS s"
+  echo "$label PASS ${#proofs[@]} of ${#proofs[@]} in $SECONDS s"
 else
-  echo "MUTANT PROOFS FAIL ${failed[*]}"
+  echo "$label FAIL ${failed[*]}"
   exit 1
 fi
