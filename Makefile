@@ -150,6 +150,7 @@ signoff-aflao_rast: aflao_rast-abstract signoff-rast_channel
 signoff: views signoff-rast_channel strict-antenna-rast_channel signoff-aflao_rast strict-antenna-aflao_rast
 	$(MAKE) --no-print-directory handoff-sdc
 	$(MAKE) --no-print-directory checks
+	$(MAKE) --no-print-directory mode-proofs
 	scripts/four_state.sh
 	scripts/netlist_bench.sh bist workload status_clear
 	$(MAKE) --no-print-directory power-breakdown power-corners

@@ -41,6 +41,7 @@ step early_channel make -s ci-early-channel
 step early_top make -s ci-early-top
 step floorplan_channel make -s ci-floorplan-channel
 step floorplan_check_fails make -s ci-floorplan-bad-input
+step mode_proofs make -s mode-proofs
 
 for name in "${failures[@]}"; do
   echo "failed: $name"

@@ -126,13 +126,14 @@ Commands
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: `make ci` (bench, coverage and mutants through `signoff`, partition flow to global placement, `signoff --early` on both levels, floorplan check and its bad inputs) |
+| `bash .ci/run` | the test command: `make ci` (bench, coverage and mutants through `signoff`, partition flow to global placement, `signoff --early` on both levels, floorplan check and its bad inputs, the mode proofs) |
 | `make` | builds both levels to GDS, through both ECO stages, and the hand-off views in build/handoff/ |
 | `make -j2 signoff` | everything `make` builds, `signoff` at both levels with `--record` (the partition's run beside the top's flow), the resolved SDCs, the project's own checks, the four-state check and the netlist bench |
 | `make checks` | the project's own post-layout checks on the routed levels: flat timing with clock insertion and skew, hold-buffer area, scan chains and scan shift, floorplan |
 | `make checks-bad-input` | runs each of those checks on its bad input in tests/cases and passes only if each fails for its stated reason (all seven did on the closing build) |
 | `make netlist-bench` | the bench's `bist`, `workload` and `status_clear` tests on the routed netlists of both levels together |
 | `make mutant-proofs` | the formal proofs of mutant survivors of both levels, each with a bad-input variant that must fail |
+| `make mode-proofs` | the formal proof behind the case analysis on the held BIST mode register in the top's constraints, with its bad-input variant |
 | `make pictures` | the layout pictures in runs/pictures from the routed databases |
 | `make bench` | the testbench on the RTL through `signoff --only lock,design,bench` |
 | `make model` | the Murphi models of the bank pipeline and the readout messages (outside CI) |
