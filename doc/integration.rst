@@ -30,21 +30,23 @@ display memory controller to the mean insertion delay below, at each corner.
      - Earliest to latest sink
      - Mean at the top's own registers
    * - slow (1.08 V, 125 C)
-     - 3.667 ns
-     - 3.397 to 3.803 ns
-     - 3.687 ns
+     - 3.629 ns
+     - 3.444 to 3.840 ns
+     - 3.815 ns
    * - typical (1.20 V, 25 C)
-     - 2.388 ns
-     - 2.223 to 2.479 ns
-     - 2.376 ns
+     - 2.357 ns
+     - 2.244 to 2.466 ns
+     - 2.449 ns
    * - fast (1.32 V, -40 C)
-     - 1.685 ns
-     - 1.566 to 1.757 ns
-     - 1.671 ns
+     - 1.657 ns
+     - 1.575 to 1.730 ns
+     - 1.715 ns
 
 These are late arrivals with the 5% on-chip-variation derate, measured over all 20,897 sinks of the merged
 design by the flat timing check of ``make checks`` in ``func``, on sign-off's extraction of both levels in the
-closing build, one ``make signoff`` from an empty folder at commit 2383d61 (runs/r12_closing.rst).
+closing build of release 1.2, one ``make signoff`` from an empty folder at commit 588d246
+(runs/r21_closing_build.rst). The top's own registers sit 0.19 ns after the mean over all sinks at the slow
+corner, inside the skew limit.
 
 Port budgets
 ------------
@@ -86,12 +88,12 @@ The acquisition budget is short because the ADC capture block is adjacent. The c
 longer because the display memory controller is far away. ``rst_n`` has no budget. It may be asserted at
 any time, and its release is synchronized inside the block.
 
-In the closing build of release 1.0 (commit 2383d61) the command and readout budgets leave the slack below at
+In the closing build of release 1.2 (commit 588d246) the command and readout budgets leave the slack below at
 the slow corner, in ``func`` and ``bist`` alike. The figures come from the flat timing check of ``make checks``,
-which counts each budget from a register whose clock arrives at 3.664 ns, 3 ps before the mean insertion delay
-of 3.667 ns given above. The top's sign-off run reads +0.192 ns on the same input path, because it times the
-partitions by their Liberty views, so only the top's own registers can serve as its reference, and because
-it reads the flow platform's copy of the standard-cell library, which has no pin capacitance ranges
+which counts each budget from a register whose clock arrives at 3.631 ns, 2 ps after the mean insertion delay
+of 3.629 ns given above. The top's sign-off run reads a worst setup slack of +0.198 ns; it times the
+partitions by their Liberty views, so only the top's own registers can serve as its reference, and it
+reads the flow platform's copy of the standard-cell library, which has no pin capacitance ranges
 (runs/r14_port_reference.rst).
 
 .. list-table:: Worst ``cmd_*`` and ``ro_*`` paths, flat timing check, slow corner
@@ -101,11 +103,11 @@ it reads the flow platform's copy of the standard-cell library, which has no pin
      - Path
      - Slack
    * - input
-     - ``ro_ready`` to ``u_readout_engine/ro_data[61]``
-     - +0.078 ns
+     - ``ro_ready`` to ``u_readout_engine/ro_data[49]``
+     - +0.249 ns
    * - output
-     - ``u_readout_engine/ro_data[11]`` to ``ro_data[11]``
-     - +2.129 ns
+     - not in the check's report of the ten worst paths of the clock group, all ``ro_ready`` inputs
+     - above +0.301 ns
 
 
 Partition budgets
@@ -144,7 +146,7 @@ register through the test bypass), so it has a bound instead of a clocked budget
      - 24.0 ns
      - 20.0 ns
 
-The flat timing check of the closing build (commit 2383d61) reads the four partition copies with the top, each on its own
+The flat timing check of the release 1.2 closing build (commit 588d246) reads the four partition copies with the top, each on its own
 extraction, and reports the worst path through any partition pin. These are the slacks that close the budgets
 above across the boundary.
 
@@ -157,28 +159,28 @@ above across the boundary.
      - Hold
    * - ``func``, ``bist``
      - slow
-     - +7.556 ns
-     - +1.235 ns
+     - +7.166 ns
+     - +1.610 ns
    * - ``func``
      - typical
-     - +8.390 ns
-     - +0.692 ns
+     - +8.127 ns
+     - +0.942 ns
    * - ``func``, ``bist``
      - fast
-     - +8.838 ns
-     - +0.409 ns
+     - +8.655 ns
+     - +0.586 ns
    * - ``shift``
      - slow
-     - +13.783 ns
-     - +1.103 ns
+     - +13.922 ns
+     - +0.925 ns
    * - ``shift``
      - fast
-     - +17.579 ns
-     - +0.407 ns
+     - +17.587 ns
+     - +0.311 ns
 
 The partition's budgets assume the mean arrival at its own sinks. Measured from the partition's clock root
 (the first cell on its ``clk`` net) in the same flat runs, that mean is the same for all four copies within
-4 ps.
+5 ps.
 
 .. list-table:: Mean clock insertion delay inside a partition, from its clock root
    :header-rows: 1
@@ -187,14 +189,14 @@ The partition's budgets assume the mean arrival at its own sinks. Measured from 
      - Mean over the four copies
      - Range over the copies
    * - slow
-     - 1.853 ns
-     - 1.851 to 1.855 ns
+     - 1.819 ns
+     - 1.816 to 1.821 ns
    * - typical
-     - 1.204 ns
-     - 1.202 to 1.207 ns
+     - 1.185 ns
+     - 1.182 to 1.187 ns
    * - fast
-     - 0.845 ns
-     - 0.844 to 0.847 ns
+     - 0.829 ns
+     - 0.827 to 0.831 ns
 
 
 Reset and mode sequencing
@@ -252,9 +254,9 @@ Power
 -----
 
 Power of one ``rast_channel`` on the sustained workload (the testbench's ``workload`` run, ``func``, 100 MHz), from
-the sign-off extraction of the release 1.2 closing build at 78afaef (``make power-corners``,
-runs/r19_closing_build.rst). The whole design takes 176.14 mW at the typical corner, of which the top's own
-cells are 17.68 mW.
+the sign-off extraction of the release 1.2 closing build at 588d246 (``make power-corners``,
+runs/r21_closing_build.rst). The whole design takes 176.81 mW at the typical corner, of which the top's own
+cells are 17.83 mW.
 
 .. list-table:: ``rast_channel`` power on the workload (mW)
    :header-rows: 1
@@ -266,21 +268,21 @@ cells are 17.68 mW.
      - leakage
      - of which SRAM
    * - slow (1.08 V, 125 C)
-     - 31.59
-     - 26.88
-     - 4.67
+     - 31.70
+     - 26.95
+     - 4.70
      - 0.049
      - 10.87
    * - typical (1.20 V, 25 C)
-     - 39.60
-     - 33.95
-     - 5.64
+     - 39.73
+     - 34.04
+     - 5.67
      - 0.010
      - 14.07
    * - fast (1.32 V, -40 C)
-     - 49.75
-     - 43.01
-     - 6.71
+     - 49.91
+     - 43.13
+     - 6.75
      - 0.025
      - 18.49
 

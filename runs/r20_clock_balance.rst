@@ -133,4 +133,5 @@ one edge has passed in reset (``make mode-proofs``: PASS; the variant with the p
 setup WNS of +0.327 ns at the slow corner in ``func`` and ``bist`` (it had read -0.618), hold +0.276 ns, and
 still failed on skew (0.940 ns), which the tree change above addresses.
 
-The sign-off figures of both levels and the flat check come from the closing build that follows these changes.
+The sign-off figures of both levels and the flat check come from the closing build that follows these changes
+(runs/r21_closing_build.rst): the flat check's skew there is 0.396 ns at the slow corner, and its setup WNS +0.249 ns.

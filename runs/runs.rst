@@ -425,3 +425,25 @@ before the clock tree. Area is standard-cell area without macros. A dash means t
      - -
      - -
      - r20_clock_balance
+   * - release 1.2 closing build
+     - ``rast_channel``
+     - 588d246
+     - sign-off, ``--release``
+     - +0.211
+     - 0
+     - +0.100
+     - 0
+     - clean
+     - 576,377
+     - r21_closing_build
+   * - release 1.2 closing build
+     - ``aflao_rast``
+     - 588d246
+     - sign-off, ``--release``; flat check passes (slow: setup +0.249 ns, skew 0.396 ns)
+     - +0.198
+     - 0
+     - +0.150
+     - 0
+     - clean
+     - 258,289
+     - r21_closing_build

@@ -11,8 +11,8 @@ per bank, with memory BIST and full scan.
 
 ![aflao_rast routed, with the four rast_channel partitions drawn in from their own layout: SRAMs grey, standard cells coloured by unit; the spine in the middle holds the readout engine (pink), command decoder (green), BIST controller (red) and acquisition input (orange)](runs/pictures/aflao_rast_merged.png)
 
-Status: release 1.2 signed off by `signoff` on both levels at 78afaef, power goals met; flat timing at the slow corner fails, so 1.2 is not released
------------------------------------------------------------------------------------------------------------------------------------------------------
+Status: release 1.2 released, signed off by `signoff` on both levels at 588d246 with both power goals met
+----------------------------------------------------------------------------------------------------------
 
 Release 1.2 recovers power on the sustained workload at the typical corner. The limits hold `power_mw` to at
 most 42.0 mW for `rast_channel` and 188.0 mW for the whole design, against 48.22 mW and 213.93 mW in release
@@ -22,35 +22,35 @@ are those of release 1.1. Two changes recover the power, each from the baseline'
 (runs/r17_power_changes.rst): every clock tree leaf that drives register clock pins alone is sized from
 `sg13g2_buf_16` to `sg13g2_buf_4` after the tree is built, at both levels, and each bank's five readout slots
 in the partition sit behind one clock gate that opens when the bank returns a word. The review of the
-change is in doc/design_review.rst (P1 to P6), and the budget by unit in doc/specification.rst (Power).
+change is in doc/design_review.rst (P1 to P6), and the budget by unit in doc/specification.rst (Power). The
+first build with these changes (78afaef, runs/r19_closing_build.rst) missed the flat check's clock skew, so the
+partition's tree is now balanced after the fanout split and the leaf sizing (runs/r20_clock_balance.rst), and
+the top's `func` and `bist` constraints hold the held BIST mode register at the mode's value, as each
+partition holds its `mbist_mode` pin, with a proof (`make mode-proofs`).
 
-The figures below come from one `make -j2 signoff` in a fresh clone of commit 78afaef with build/ an empty
-folder (runs/r19_closing_build.rst). It ended with `SIGNOFF PASS rast_channel: 29 passed` and `SIGNOFF PASS
-aflao_rast: 30 passed`, and `signoff run --release` passed on both levels. The partition takes 39.62 mW and the
-whole design 176.14 mW. The build then stopped in `make checks`: the flat timing check across both levels
-fails at the slow corner, with a setup miss of 0.618 ns and a clock skew of 0.940 ns against 0.6 ns. The skew
-comes from inside the partition, where the sign-off run reads 0.857 ns against 0.325 ns in release 1.1. Its
-cause is traced in that record. It is not fixed, so release 1.2 is not released. The four-state check, the
-netlist bench, the power breakdown and every check's bad input were run by hand in the same clone after the
-stop, and all of them passed.
+The figures below come from one `make -j2 signoff` in a fresh clone of commit 588d246 with build/ an empty
+folder (runs/r21_closing_build.rst). It ran to its end with `SIGNOFF PASS rast_channel: 29 passed` and
+`SIGNOFF PASS aflao_rast: 30 passed`, every project check passing, and `signoff run --release` passed on both
+levels (30 and 31 passed). The partition takes 39.74 mW and the whole design 176.81 mW, 17.6% and 17.4% below
+release 1.1.
 
 | release | commit | what changed | rebuild |
 |---|---|---|---|
 | 1.0 | 552a283 | first release, both levels signed off | `make -j2 signoff` in a clean clone of 552a283 |
 | 1.1 | 242b7c2 | CLEAR packet of the command link, as a functional ECO on the routed 1.0 top | `make -j2 signoff` in a clean clone of 242b7c2 (builds 1.0, then the ECO) |
-| 1.2 | not released (last build 78afaef) | CLEAR folded into the RTL; clock leaves sized, readout slots gated | `make -j2 signoff` |
+| 1.2 | 588d246 | CLEAR folded into the RTL; clock leaves sized, readout slots gated, partition tree balanced | `make -j2 signoff` in a clean clone of 588d246 |
 
-| target | required | release 1.1 (59d2478) | release 1.2 build (78afaef) | state |
+| target | required | release 1.1 (59d2478) | release 1.2 (588d246) | state |
 |---|---|---|---|---|
-| power on the workload, typical corner (`power_mw`) | at most 42.0 (partition), 188.0 (whole design) | 48.22 and 213.93 | 39.62 and 176.14 | met |
-| clock network power (`clock_power_mw`) | within the budget of doc/specification.rst (10.5 in the partition) | 16.01 (partition), 9.08 (top) | 9.75 (partition), 5.76 (top) | met |
+| power on the workload, typical corner (`power_mw`) | at most 42.0 (partition), 188.0 (whole design) | 48.22 and 213.93 | 39.74 and 176.81 | met |
+| clock network power (`clock_power_mw`) | within the budget of doc/specification.rst (10.5 in the partition, 6.5 at the top) | 16.01 (partition), 9.08 (top) | 9.89 (partition), 5.91 (top) | met |
 | testbench on RTL, 12 runs | all pass | pass | pass (sign-off bench, coverage and gatesim checks) | met |
 | columns per cycle, dropped samples, readout, BIST cycles | 2.0, 0, 8,192, 11,000 | 2.0, 0, 8,192, 10,263 | 2.0, 0, 8,192, 10,263 on RTL and on the routed netlists (netlist bench) | met |
 | coverage and mutants | 90%; 85% of 30, 70% of 20 | met | met on both levels (top 90% and 90%, partition 93.3% and 80%) | met |
-| setup and hold, every mode and corner, each level | no violation | +0.260 / +0.097 ns partition, +0.192 / +0.150 ns top | +0.258 / +0.101 ns partition, +0.225 / +0.150 ns top | met |
-| flat timing across both levels | no violation | met | typical and fast corners met (setup +1.773 / +2.626 ns, hold +0.154 / +0.078 ns); slow corner setup -0.618 ns | **missed** |
-| clock insertion / skew across both levels | 5.1 ns / 0.6 ns | 3.803 / 0.405 ns (slow) | insertion 4.123 ns; skew 0.940 ns slow, 0.592 typical, 0.400 fast | **skew missed** |
-| hold buffers | under 10% of cell area | 4.47% of the design | 6.39% partition, 0.44% top, 5.81% design | met |
+| setup and hold, every mode and corner, each level | no violation | +0.260 / +0.097 ns partition, +0.192 / +0.150 ns top | +0.211 / +0.100 ns partition, +0.198 / +0.150 ns top | met |
+| flat timing across both levels | no violation | met | setup +0.249 / +1.725 / +2.597 ns, hold +0.252 / +0.143 / +0.080 ns (slow / typical / fast) | met |
+| clock insertion / skew across both levels | 5.1 ns / 0.6 ns | 3.803 / 0.405 ns (slow) | 3.840 / 0.396 ns (slow); skew 0.222 typical, 0.155 fast | met |
+| hold buffers | under 10% of cell area | 4.47% of the design | 6.09% partition, 0.50% top, 5.54% design | met |
 | scan chains | at most 500 flops, within 10%, shift through all | met | 44 chains of 471 to 493 flops, shift through all | met |
 | outlines (`die_area_um2`) | at most 2,890,000 and 13,180,000 um2 | 2,883,125 and 13,174,300 | 2,883,125 and 13,174,300 | met |
 | IR drop | 1.5% per level | 0.045% and 0.076% | 0.037% and 0.082% | met |
@@ -60,20 +60,29 @@ stop, and all of them passed.
 
 Open:
 
-* The flat timing check's slow corner (above and runs/r19_closing_build.rst). The next step is a partition
-  clock tree whose split buffers keep the tree's own size and whose early gated branches are balanced to
-  the mean arrival, and a rebuild of both levels on it.
+* The top's tree-stage hook marks its spine delay stages dont_touch by the names that it gave `insert_buffer`,
+  which appends a number to them, so the marking is not applied (ten `STA-0363` warnings in the tree stage's
+  log). In the closing build the five stages stand as inserted, so no figure depends on it; the fix changes
+  the top's tree stage and needs a rebuild (runs/r21_closing_build.rst).
+* The specification's clock budget (Clocking, Insertion delay and skew) gives the spine registers 0.15 ns
+  against the partition registers. In the flat check at the slow corner the top's own registers arrive at a
+  mean of 3.815 ns and the partition copies at 3.601 to 3.616 ns, 0.20 to 0.21 ns apart (0.09 to 0.11 ns
+  typical, 0.06 to 0.07 ns fast). The limit of 0.6 ns on the whole skew holds (0.396 ns). The top's spine is
+  balanced at its tree stage to the clock tree path of the partition's timing views (1.785 to 2.143 ns at the
+  slow corner), not to the partition's mean sink arrival (1.819 ns from its clock pin in the flat check); the
+  cause of the gap is not traced further here (runs/r21_closing_build.rst).
 * Sign-off's power reads each SRAM's enable pins as independent, where the RTL ties `A_MEN` to `A_REN` and
   `B_MEN` to `B_WEN`. An estimate by this project puts the understatement at about 10.4 mW per partition
   (runs/r17_power_changes.rst). The goals are judged on sign-off's figure.
 * The kit's extra DRC rule decks (`extra_rules = false` over 10,000 cells), the density rules (no metal fill
   is drawn), and static IR drop from real supply pads are not judged by any run here.
 * The flat check reads the kit's newer standard-cell Liberty (0.1.4), the stricter of the two copies, and
-  sign-off the flow platform's copy (0.1.3). This is the project's decision; with it the flat check read the
-  top's worst path at +0.078 ns in release 1.1, where sign-off read +0.192 ns (runs/r14_port_reference.rst).
+  sign-off the flow platform's copy (0.1.3). This is the project's decision; with it the flat check reads the
+  top's worst path (`ro_ready` into the readout engine) at +0.249 ns in release 1.2, where sign-off's worst path at
+  the top reads +0.198 ns (runs/r14_port_reference.rst for the comparison in release 1.1).
 * Mutant survivors of both levels, as listed for release 1.1 (runs/r13_top_mutants.rst, runs/r08_mutants.rst).
-* The partition's mutant survivors in this build: 29, 30, 97, 98, 105 and 110 (sign-off's mutants check,
-  which passes).
+  In this build sign-off's mutants check passes with survivors 29, 30, 97, 98, 105 and 110 in the partition
+  and 0, 9, 18, 106 and 109 at the top.
 
 Release 1.1's targets and the figures of its closing build are kept in runs/r15_status_clear.rst, and those of
 release 1.0 in runs/r12_closing.rst. The sign-off figures of the last full runs of each level are recorded in
