@@ -268,7 +268,10 @@ and skew):
      - 5.1 ns, 0.6 ns
      - 3.840 ns, 0.396 ns
 
-The spine registers' share is exceeded while the whole skew holds. The top's tree stage balances its spine to
-the clock tree path of the partition's timing views (1.785 to 2.143 ns at the slow corner), where the partition's
-sinks have a mean of about 1.82 ns from its clock pin; the spine therefore lands late by about the difference.
-This was read from the figures and not traced further; it is listed as open in the README.
+The spine registers' share is exceeded while the whole skew holds. The top's tree stage
+(flow/aflao_rast/post_cts.tcl) balances its spine to the partition pin's arrival plus the middle of the rising
+minimum and maximum clock tree paths of the partition's timing view, (1.785 + 2.093) / 2 = 1.939 ns at the slow
+corner, and stopped at an offset of +0.031 ns on its placement estimate. The partition's sinks have a mean of
+1.819 ns from its clock pin in the flat check, so the target alone puts the spine about 0.12 ns late; the rest of
+the 0.20 ns, between the tree stage's estimate and the routed extraction, was not traced. It is listed as open in
+the README.

@@ -68,9 +68,9 @@ Open:
   against the partition registers. In the flat check at the slow corner the top's own registers arrive at a
   mean of 3.815 ns and the partition copies at 3.601 to 3.616 ns, 0.20 to 0.21 ns apart (0.09 to 0.11 ns
   typical, 0.06 to 0.07 ns fast). The limit of 0.6 ns on the whole skew holds (0.396 ns). The top's spine is
-  balanced at its tree stage to the clock tree path of the partition's timing views (1.785 to 2.143 ns at the
-  slow corner), not to the partition's mean sink arrival (1.819 ns from its clock pin in the flat check); the
-  cause of the gap is not traced further here (runs/r21_closing_build.rst).
+  balanced at its tree stage to the middle of the rising clock tree paths of the partition's timing view
+  (1.939 ns at the slow corner), where the partition's sinks have a mean of 1.819 ns from its clock pin in the
+  flat check: about 0.12 ns of the gap; the rest was not traced (runs/r21_closing_build.rst).
 * Sign-off's power reads each SRAM's enable pins as independent, where the RTL ties `A_MEN` to `A_REN` and
   `B_MEN` to `B_WEN`. An estimate by this project puts the understatement at about 10.4 mW per partition
   (runs/r17_power_changes.rst). The goals are judged on sign-off's figure.
