@@ -272,6 +272,5 @@ The spine registers' share is exceeded while the whole skew holds. The top's tre
 (flow/aflao_rast/post_cts.tcl) balances its spine to the partition pin's arrival plus the middle of the rising
 minimum and maximum clock tree paths of the partition's timing view, (1.785 + 2.093) / 2 = 1.939 ns at the slow
 corner, and stopped at an offset of +0.031 ns on its placement estimate. The partition's sinks have a mean of
-1.819 ns from its clock pin in the flat check, so the target alone puts the spine about 0.12 ns late; the rest of
-the 0.20 ns, between the tree stage's estimate and the routed extraction, was not traced. It is listed as open in
-the README.
+1.819 ns from its clock pin in the flat check. runs/r22_partition_views.rst traces the gap to the clock port's
+driving cell, which the views carry. It is listed as open in the README.

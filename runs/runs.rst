@@ -447,3 +447,14 @@ before the clock tree. Area is standard-cell area without macros. A dash means t
      - clean
      - 258,289
      - r21_closing_build
+   * - partition views without the clock driving cell, development
+     - ``aflao_rast``
+     - 588d246 + view and spine changes (not committed)
+     - first ECO round stopped (RSZ-0074)
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - r22_partition_views

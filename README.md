@@ -60,17 +60,25 @@ release 1.1.
 
 Open:
 
-* The top's tree-stage hook marks its spine delay stages dont_touch by the names that it gave `insert_buffer`,
-  which appends a number to them, so the marking is not applied (ten `STA-0363` warnings in the tree stage's
-  log). In the closing build the five stages stand as inserted, so no figure depends on it; the fix changes
-  the top's tree stage and needs a rebuild (runs/r21_closing_build.rst).
-* The specification's clock budget (Clocking, Insertion delay and skew) gives the spine registers 0.15 ns
-  against the partition registers. In the flat check at the slow corner the top's own registers arrive at a
-  mean of 3.815 ns and the partition copies at 3.601 to 3.616 ns, 0.20 to 0.21 ns apart (0.09 to 0.11 ns
-  typical, 0.06 to 0.07 ns fast). The limit of 0.6 ns on the whole skew holds (0.396 ns). The top's spine is
-  balanced at its tree stage to the middle of the rising clock tree paths of the partition's timing view
-  (1.939 ns at the slow corner), where the partition's sinks have a mean of 1.819 ns from its clock pin in the
-  flat check: about 0.12 ns of the gap; the rest was not traced (runs/r21_closing_build.rst).
+* The timing views of `rast_channel` (build/handoff and the views the top reads) are written with the
+  flow constraints' `sg13g2_buf_4` driving cell on `clk`, which the view script's `set_drive 0` does not take
+  off: every arc and the clock tree paths carry about 0.27 ns at the slow corner (mean sink arrival 2.098 ns
+  against 1.750 ns without it). The top's sign-off therefore reads the partition outputs' setup pessimistic
+  and their hold optimistic; the flat check, which reads both netlists and no view, passes at every corner.
+  The top's views carry the same driving cell on a port that drives one trunk buffer (not measured). A fix was
+  tried in a development run that stopped in the top's first ECO round (RSZ-0074) and is not in the
+  repository (runs/r22_partition_views.rst).
+* The same driving cell is why the top's spine registers arrive 0.20 to 0.21 ns after the partition registers
+  at the slow corner in the flat check, where the specification's clock budget (Clocking, Insertion delay and
+  skew) gives that pair 0.15 ns: the spine is balanced to the views' clock tree paths. The limit of 0.6 ns on
+  the whole skew holds (0.396 ns).
+* The spine delay stages' dont_touch in the top's tree stage matches no pin, since `insert_buffer` appends a
+  number to the names that it is given (ten `STA-0363` warnings). In the closing build the five stages stand as
+  inserted. Marking them works against the flow: on their nets antenna repair stops (ODB-0373), on the
+  instances `global_connect` skips their supply pins (runs/r22_partition_views.rst).
+* Stage stamps hash the make arguments, which hold absolute paths of the checkout (`RUN_SCRIPT`,
+  `PARTITION_DIR`, `ECO_SPEF_*`), so a checkout at another path reruns the ECO rounds, abstracts and the top's
+  stages although their content is unchanged.
 * Sign-off's power reads each SRAM's enable pins as independent, where the RTL ties `A_MEN` to `A_REN` and
   `B_MEN` to `B_WEN`. An estimate by this project puts the understatement at about 10.4 mW per partition
   (runs/r17_power_changes.rst). The goals are judged on sign-off's figure.
