@@ -32,7 +32,8 @@ The figures below come from one `make -j2 signoff` in a fresh clone of commit 58
 folder (runs/r21_closing_build.rst). It ran to its end with `SIGNOFF PASS rast_channel: 29 passed` and
 `SIGNOFF PASS aflao_rast: 30 passed`, every project check passing, and `signoff run --release` passed on both
 levels (30 and 31 passed). The partition takes 39.74 mW and the whole design 176.81 mW, 17.6% and 17.4% below
-release 1.1.
+release 1.1. Commits after 588d246 change only records and documents; CI (`.ci/run`, with the locked files in
+place and an empty HOME) passed at 7042c6e with 8 of 8 steps.
 
 | release | commit | what changed | rebuild |
 |---|---|---|---|
