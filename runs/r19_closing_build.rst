@@ -213,5 +213,5 @@ two hold delay cells at the partition's input (1.27 ns) and the write arbiter, a
 of 1.78 ns. The partition's port budgets count from the mean arrival, so its own sign-off does not see an early
 capture leaf; the flat check does.
 
-Not done in this session: a partition tree with the split buffers at the tree's own size and the early gated
+Not done in that build: a partition tree with the split buffers at the tree's own size and the early gated
 branches delayed to the mean, and a rebuild of both levels on it.

@@ -67,8 +67,8 @@ Results:
 * The top routed (base variant, 445 s). The first ECO round then stopped on ``RSZ-0074`` (``fanout2484/X``, net
   ``net2479``: a route to 1 of 8 pins) after setup repair, the failure that antenna jumpers from global routing
   caused before (runs/r19_closing_build.rst); global routing had inserted 94 jumpers and 11 diodes, as in the
-  release build (93 and 10), whose ECO round had met no such net. The run was stopped there, for lack of time in
-  the session; no sign-off or flat figure was taken.
+  release build (93 and 10), whose ECO round had met no such net. The run was stopped there, for lack of time
+  before the release records were due; no sign-off or flat figure was taken.
 
 Next step
 ---------
