@@ -199,3 +199,8 @@ ci-floorplan-bad-input: rast_channel-place
 	! CHECK_ODB=$(CURDIR)/build/flow_scratch/rotated_macro.odb timeout 900 $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	  DESIGN_CONFIG=$(CURDIR)/flow/rast_channel/config.mk WORK_HOME=$(CURDIR)/build/rast_channel \
 	  $(FLOW_ARGUMENTS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_rotated
+	openroad -no_init -exit tests/cases/floorplan_spare_island_removed.tcl
+	! CHECK_ODB=$(CURDIR)/build/flow_scratch/spare_island_removed.odb timeout 900 $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=$(CURDIR)/flow/rast_channel/config.mk WORK_HOME=$(CURDIR)/build/rast_channel \
+	  $(FLOW_ARGUMENTS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_spare_removed
+	grep -q '^FAIL  spare reach' build/rast_channel/logs/ihp-sg13g2/rast_channel/base/check_floorplan_spare_removed.log

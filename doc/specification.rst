@@ -947,6 +947,67 @@ therefore split 1.5% for the partition and 1.5% for the top, and each level is s
 share.
 
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry islands of spare cells, so that a late logic fix can be made in metal alone. The fixes that
+such a block is expected to need are small: a gate or two in a register's next-state logic, a changed decode of
+a packet field, an extra status or control flop, an inverted or gated enable, and a buffer on a long net. Each
+island therefore holds the mix below, every input tied low and every output open.
+
+.. list-table:: Spare island mix
+   :header-rows: 1
+   :widths: 28 10 62
+
+   * - Cell
+     - Count
+     - Use
+   * - ``sg13g2_nand2_1``
+     - 2
+     - next-state and decode terms, gated enables
+   * - ``sg13g2_nor2_1``
+     - 2
+     - next-state and decode terms, gated enables
+   * - ``sg13g2_inv_1``
+     - 2
+     - inverted enables, polarity of a changed term
+   * - ``sg13g2_a21oi_1``
+     - 1
+     - a set or clear term added to a register's input
+   * - ``sg13g2_o21ai_1``
+     - 1
+     - the same in the other polarity
+   * - ``sg13g2_mux2_1``
+     - 1
+     - load enable of an added flop, a changed field select
+   * - ``sg13g2_xor2_1``
+     - 1
+     - a compare bit of a changed decode
+   * - ``sg13g2_buf_4``
+     - 1
+     - a repeater on a long net
+   * - ``sg13g2_sdfrbpq_1``
+     - 1
+     - an extra status or control flop, of the design's own kind
+   * - ``sg13g2_tielo``
+     - 4
+     - ties for the 27 inputs, at most eight each (the Liberty fanout limit)
+
+An island is 16 cells of 197.8 um2 on two adjacent rows, about 26 um long, with 2.4 nW of leakage at the typical
+corner. The spare flop has its clock, data, scan and reset pins tied low, so it is held in reset and is no clock
+sink. It stays off the scan chains, which keep their length and balance.
+
+Every register of a level must lie within 150 um (Manhattan, centre to centre) of an island with the whole
+mix, so that a fix wired on Metal2 to Metal4 stays far inside the 10 ns period. The islands are laid on a
+checkerboard lattice whose pitch is the 150 um reach less 12 um, which the island's own size and
+legalisation of the registers take up. A lattice point is used only where a register lies within that pitch,
+and further islands are added beside any register still out of reach. An island is never placed within a macro
+halo, a placement keep-out, 15 um of a macro's signal pin or a port (the pin fields), or on a fixed cell. At
+one island for every 38,000 um2 of register area, the reach rather than a share of the cells sets the count,
+which comes to about 2% of each level's cell area. The counts of each level and the islands' locations are
+given in the integration guide.
+
+
 Scan and clock gating
 ---------------------
 

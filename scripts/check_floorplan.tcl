@@ -198,6 +198,7 @@ proc check_scan {max_length} {
   set scan_flops {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[string match spare_* [$inst getName]]} continue
     if {[$master findMTerm SCD] ne "NULL" && [$master findMTerm SCE] ne "NULL"} {
       dict set scan_flops [$inst getName] 0
     }
@@ -456,6 +457,7 @@ proc check_partition {} {
   check_supply_pins TopMetal1
   check_supply RM_IHPSG13_2P_1024x32_c2_bm_bist Metal4 Metal5
   check_scan 500
+  check_spares
 }
 
 proc check_top {} {
@@ -532,6 +534,80 @@ proc check_top {} {
   check_supply_pins TopMetal2
   check_supply rast_channel TopMetal1 TopMetal2
   check_scan 500
+  check_spares
+}
+
+# Every register must lie within the reach of an island that holds the whole mix. The
+# registers and islands are read from the database, the mix from the flow's own list.
+proc check_spares {} {
+  global block dbu
+  source [file join [setting FLOW_DIR] common spare_mix.tcl]
+  set islands [dict create]
+  foreach inst [$block getInsts] {
+    set island [spare_island_of [$inst getName]]
+    if {$island eq ""} continue
+    dict lappend islands $island $inst
+  }
+  set full {}
+  set short {}
+  set loose 0
+  dict for {island cells} $islands {
+    set counts [dict create]
+    set x1 1e18
+    set y1 1e18
+    set x2 -1e18
+    set y2 -1e18
+    foreach inst $cells {
+      dict incr counts [[$inst getMaster] getName]
+      if {[$inst getPlacementStatus] ne "FIRM"} {
+        incr loose
+      }
+      set box [$inst getBBox]
+      set x1 [expr {min($x1, [$box xMin])}]
+      set y1 [expr {min($y1, [$box yMin])}]
+      set x2 [expr {max($x2, [$box xMax])}]
+      set y2 [expr {max($y2, [$box yMax])}]
+    }
+    set complete 1
+    foreach {kind count} $::spare_mix {
+      if {![dict exists $counts $kind] || [dict get $counts $kind] < $count} {
+        set complete 0
+      }
+    }
+    if {$complete} {
+      lappend full [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]]
+    } else {
+      lappend short $island
+    }
+  }
+  set kinds [llength [dict keys [dict create {*}$::spare_mix]]]
+  item "spare islands" [expr {[llength $full] > 0}] \
+    "[dict size $islands] islands, [llength $full] with all $kinds kinds, incomplete: [expr {[llength $short] ? $short : {none}}]"
+  item "spare placement" [expr {$loose == 0}] "$loose spare cells not fixed"
+
+  set registers 0
+  set worst 0.0
+  set worst_name none
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [spare_island_of [$inst getName]] ne ""} continue
+    if {[$master findMTerm CLK] eq "NULL" || [$master findMTerm Q] eq "NULL"} continue
+    incr registers
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set nearest 1e18
+    foreach centre $full {
+      set nearest [expr {min($nearest, abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1]))}]
+    }
+    if {$nearest > $worst} {
+      set worst $nearest
+      set worst_name [$inst getName]
+    }
+  }
+  item "spare reach" [expr {$registers > 0 && [um $worst] <= $::spare_reach}] \
+    [format "farthest of %d registers %.1f um from a full island (%s), limit %.0f" $registers [um $worst] \
+      $worst_name $::spare_reach]
 }
 
 switch $env(DESIGN_NAME) {

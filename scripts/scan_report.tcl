@@ -148,9 +148,15 @@ proc source_port {net} {
 set scan_flops {}
 set plain_flops {}
 set partition_insts {}
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] && [$master getName] eq $partition_master} {
+  if {[string match spare_* [$inst getName]]} {
+    # spare islands stay off the chains
+    if {[is_scan_flop $master]} {
+      incr spare_flops
+    }
+  } elseif {[$master isBlock] && [$master getName] eq $partition_master} {
     lappend partition_insts $inst
   } elseif {[is_scan_flop $master]} {
     lappend scan_flops $inst
@@ -369,6 +375,7 @@ puts $report "longest $longest, shortest $shortest, floor [format %.1f $floor], 
 if {[llength $partition_insts] == 0} {
   puts $report "balance covers $level only; the top's run covers both levels"
 }
+puts $report "spare flops, off the chains: $spare_flops"
 foreach failure $failures {
   puts $report "FAIL $failure"
 }

@@ -48,6 +48,7 @@ export PDN_TCL = $(FLOW_DIR)/aflao_rast/pdn.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/spare_cells.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/aflao_rast/pins.tcl
 export IO_PLACER_H = Metal3 Metal5
 export SCAN_MAX_LENGTH = 500
