@@ -26,9 +26,11 @@ if [ $missing -ne 0 ]; then
   exit 1
 fi
 
+# Paths inside the checkout are hashed relative to it, so a clone at another path keeps
+# the stamps of a build folder that it takes over.
 digest=$( {
   echo "targets: $targets"
-  echo "arguments: $arguments"
+  echo "arguments: ${arguments//$PWD\//}"
   for input in "$@"; do
     case $input in
       *.spef) echo "$(grep -v '^\*DATE' "$input" | sha256sum | cut -d' ' -f1)  $input" ;;

@@ -20,8 +20,9 @@ for input in "$@"; do
   fi
 done
 
+# Paths inside the checkout are hashed relative to it, as in flow/stage.sh.
 digest=$( {
-  echo "command: $command"
+  echo "command: ${command//$PWD\//}"
   for input in "$@"; do
     case $input in
       *.spef) echo "$(grep -v '^\*DATE' "$input" | sha256sum | cut -d' ' -f1)  $input" ;;
