@@ -83,7 +83,7 @@ handoff_corners = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 # sign-off's own extraction of the hand-off layout, kept while the layout is unchanged
 define level_handoff_extract
 .PHONY: $(1)-extract_handoff
-$(1)-extract_handoff: $(1)-abstract
+$(1)-extract_handoff: $(1)-$($(1)_HANDOFF)
 	flow/stamp.sh $(1)_extract_handoff build/signoff/$(1)_extract_handoff/parasitics/fast_1p32V_m40C.spef \
 	  "signoff run signoff/$(1).toml -D $($(1)_LAYOUT_VAR)=$(call handoff_results,$(1)) --only parasitics -j $(FLOW_CORES) --out build/signoff/$(1)_extract_handoff" \
 	  $(call handoff_results,$(1))/6_final.odb signoff/$(1).toml signoff/$(1).limits.toml
@@ -92,14 +92,14 @@ $(eval $(call level_handoff_extract,rast_channel))
 $(eval $(call level_handoff_extract,aflao_rast))
 
 .PHONY: views
-views: rast_channel-extract_handoff aflao_rast-extract_handoff
+views: rast_channel-abstract aflao_rast-abstract
 	mkdir -p $(HANDOFF)
 	for level in $(LEVELS); do \
 	  results=build/$$level/results/ihp-sg13g2/$$level/$$(if [ $$level = rast_channel ]; then \
 	    echo $(rast_channel_HANDOFF); else echo $(aflao_rast_HANDOFF); fi); \
 	  for view in gds v; do cp $$results/6_final.$$view $(HANDOFF)/$$level.$$view || exit 1; done; \
 	  cp $$results/$$level.lef $$results/$${level}_slow.lib $$results/$${level}_typ.lib $$results/$${level}_fast.lib \
-	    $(HANDOFF)/ || exit 1; \
+	    $$results/$${level}_slow.clock $$results/$${level}_typ.clock $$results/$${level}_fast.clock $(HANDOFF)/ || exit 1; \
 	  for corner in $(handoff_corners); do \
 	    cp build/signoff/$${level}_extract_handoff/parasitics/$$corner.spef $(HANDOFF)/$${level}_$$corner.spef || exit 1; \
 	  done; \
@@ -117,6 +117,10 @@ views: rast_channel-extract_handoff aflao_rast-extract_handoff
 	  --out $(HANDOFF)/macro_map.rst
 	cmp -s $(HANDOFF)/macro_map.rst doc/macro_map.inc || \
 	  echo "views: doc/macro_map.inc differs from the map of this build; copy $(HANDOFF)/macro_map.rst there"
+	SPARE_PARTITION_DB=$(call handoff_results,rast_channel)/6_final.odb SPARE_TOP_DB=$(call handoff_results,aflao_rast)/6_final.odb \
+	  SPARE_OUT=$(HANDOFF)/spare_islands.rst openroad -no_init -no_splash -exit scripts/spare_map.tcl
+	cmp -s $(HANDOFF)/spare_islands.rst doc/spare_islands.inc || \
+	  echo "views: doc/spare_islands.inc differs from the islands of this build; copy $(HANDOFF)/spare_islands.rst there"
 
 # layout pictures of the routed levels, and of the top with the partitions drawn in, committed under runs/pictures
 .PHONY: pictures
@@ -150,6 +154,7 @@ signoff-aflao_rast: aflao_rast-abstract signoff-rast_channel
 signoff: views signoff-rast_channel strict-antenna-rast_channel signoff-aflao_rast strict-antenna-aflao_rast
 	$(MAKE) --no-print-directory handoff-sdc
 	$(MAKE) --no-print-directory checks
+	$(MAKE) --no-print-directory boundary-compare
 	$(MAKE) --no-print-directory mode-proofs
 	scripts/four_state.sh
 	scripts/netlist_bench.sh bist workload status_clear
@@ -188,7 +193,8 @@ clean:
 four-state-bad-input:
 	! scripts/four_state.sh --patch tests/cases/four_state_lost_reset.patch
 
-# the floorplan check must fail on a configuration at 60% utilization and on a database with bank 2 turned
+# the floorplan check must fail on a configuration at 60% utilization, on a database with bank 2 turned
+# and on one with a spare island removed, there on the spare reach
 .PHONY: ci-floorplan-bad-input
 ci-floorplan-bad-input: rast_channel-place
 	! timeout 900 $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \

@@ -439,3 +439,20 @@ top's ports. The chain columns give the partition chains that hold the registers
 pipeline, followed by the top chains through that partition copy.
 
 .. include:: macro_map.inc
+
+
+Spare islands
+-------------
+
+Both levels carry islands of spare cells for metal-only fixes. Every island holds two ``sg13g2_nand2_1``, two
+``sg13g2_nor2_1``, two ``sg13g2_inv_1``, one each of ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_mux2_1``,
+``sg13g2_xor2_1``, ``sg13g2_buf_4`` and ``sg13g2_sdfrbpq_1``, and four ``sg13g2_tielo``. Every input is tied low
+through the island's own tie cells (nets ``spare_N_tieK``) and every output is open. The cells are named
+``spare_N_KIND_I`` and placed fixed. The flop is held in reset with its clock tied, and is on no scan chain.
+
+Every register of each level lies within 150 um (Manhattan) of an island. A fix takes the spares of the
+island nearest its registers, lifts the inputs that it needs off the tie nets, and is routed on the metal
+layers alone. The islands of a partition lie at the same place in each of the four copies, turned with the
+copy as the pin order table gives.
+
+.. include:: spare_islands.inc

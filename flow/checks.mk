@@ -18,6 +18,10 @@ CHECKS_FLAT_PARTITION_PARASITICS ?= $(CHECKS_SIGNOFF)/rast_channel/parasitics
 CHECKS_FLAT_TOP_NETLIST ?= $(CHECKS_SIGNOFF)/aflao_rast/layout/final.v
 CHECKS_FLAT_TOP_PARASITICS ?= $(CHECKS_SIGNOFF)/aflao_rast/parasitics
 
+# the partition's hand-off views and sign-off's extraction of the same layout
+CHECKS_VIEW_DIR ?= build/rast_channel/results/ihp-sg13g2/rast_channel/$(rast_channel_HANDOFF)
+CHECKS_VIEW_EXTRACTION ?= build/signoff/rast_channel_extract_handoff
+
 CHECKS_OUT ?= build/checks
 CHECKS_BAD_OUT ?= build/checks_bad
 
@@ -49,6 +53,11 @@ shift_command = SCAN_SHIFT_BUILD=$(CHECKS_OUT)/scan_shift SCAN_SHIFT_CHAINS=$(CH
 floorplan_command = timeout 900 $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/$(1) $(FLOW_ARGUMENTS) $($(1)_ARGUMENTS) \
   run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_routed CHECK_ODB=$(CURDIR)/$(2)
+view_command = VIEW_CORNER=$(1) VIEW_LIBERTY=$(2)/rast_channel_$(1).lib VIEW_SUMMARY=$(CHECKS_VIEW_DIR)/rast_channel_$(1).clock \
+  VIEW_NETLIST=$(CHECKS_VIEW_EXTRACTION)/layout/final.v VIEW_SPEF=$(CHECKS_VIEW_EXTRACTION)/parasitics/$(3).spef \
+  sta -no_init -no_splash -threads 4 -exit scripts/view_clock.tcl
+view_summary = 's/^view_clock corner=\S+ (.*)/\1/p'
+
 floorplan_summary = -e 's/^(FAIL .*)/\1/p' -e 's/^check_floorplan: (.*)/\1/p'
 
 # The checks run one after the other, since each tool takes four threads. A failed
@@ -66,6 +75,9 @@ checks:
 	done; \
 	$(call check_step,flat_timing.func.typ,$(flat_inputs) FLAT_REPORTS=$(CHECKS_OUT)/flat_timing \
 	  FLAT_CORNERS=typ scripts/flat_timing.sh func,$(flat_summary)) \
+	$(call check_step,view_clock.slow,$(call view_command,slow,$(CHECKS_VIEW_DIR),slow_1p08V_125C),$(view_summary)) \
+	$(call check_step,view_clock.typ,$(call view_command,typ,$(CHECKS_VIEW_DIR),typ_1p20V_25C),$(view_summary)) \
+	$(call check_step,view_clock.fast,$(call view_command,fast,$(CHECKS_VIEW_DIR),fast_1p32V_m40C),$(view_summary)) \
 	$(call check_step,hold_buffers,$(hold_command),$(hold_summary)) \
 	$(call check_step,scan_report,$(scan_command),$(scan_summary)) \
 	$(call check_step,scan_shift.rast_channel,$(call shift_command,rast_channel,$(CHECKS_PARTITION_NETLIST)),$(shift_summary)) \
@@ -97,6 +109,8 @@ latency_reason = 'result=FAIL reason=(.*,)?latency,(.*,)?skew(,|$$)'
 heavy_reason = '^hold_buffers level=rast_channel .*result=FAIL'
 cut_report_reason = '^  chain 1 broken: '
 cut_shift_reason = '^SHIFT chain 1 length 3 FAIL'
+view_reason = 'result=FAIL reason=(.*,)?view_min,view_max(,|$$)'
+share_reason = 'result=FAIL reason=(.*,)?spine_share(,|$$)'
 scan_en_reason = 'result=FAIL reason=(.*,)?scan_en_untimed(,|$$)'
 
 .PHONY: checks-bad-input
@@ -111,6 +125,11 @@ checks-bad-input:
 	  FLAT_PARTITION_NETLIST=$(cases)/flat_timing_unlinked/rast_channel.v scripts/flat_timing.sh func,$(unlinked_reason)) \
 	$(call expect_failure,clock_tree_latency,$(call flat_case,clock_tree_latency) \
 	  env $$(cat $(cases)/clock_tree_latency/limits.env) scripts/flat_timing.sh func,$(latency_reason)) \
+	$(call expect_failure,spine_share,$(call flat_case,spine_share) \
+	  env $$(cat $(cases)/spine_share/limits.env) scripts/flat_timing.sh func,$(share_reason)) \
+	$(call expect_failure,view_clock_late,python3 $(cases)/view_clock_late/late_view.py \
+	  $(CHECKS_VIEW_DIR)/rast_channel_slow.lib $(CHECKS_BAD_OUT)/rast_channel_slow.lib && \
+	  $(call view_command,slow,$(CHECKS_BAD_OUT),slow_1p08V_125C),$(view_reason)) \
 	$(call expect_failure,hold_buffers_heavy,HOLD_DB=$(cases)/hold_buffers_heavy/rast_channel.v \
 	  HOLD_REPORTS=$(CHECKS_BAD_OUT)/hold_buffers_heavy openroad -no_init -no_splash -threads 4 -exit scripts/hold_buffers.tcl,$(heavy_reason)) \
 	$(call expect_failure,scan_chain_cut.report,SCAN_DB=$(cases)/scan_chain_cut/rast_channel.v \
@@ -120,3 +139,22 @@ checks-bad-input:
 	  scripts/scan_shift.sh rast_channel $(cases)/scan_chain_cut/rast_channel.v,$(cut_shift_reason)) \
 	echo "checks-bad-input: $$failed cases did not fail as required"; \
 	test $$failed -eq 0
+
+# The top's sign-off times the partitions by their views and the flat check by their
+# netlists. Their worst slacks through the partition pins are listed side by side, with
+# every difference over 50 ps, for the run record.
+BOUNDARY_OUT ?= build/boundary
+
+.PHONY: boundary-compare
+boundary-compare:
+	mkdir -p $(BOUNDARY_OUT)
+	for run in func:slow_1p08V_125C func:typ_1p20V_25C func:fast_1p32V_m40C bist:slow_1p08V_125C bist:fast_1p32V_m40C \
+	    shift:slow_1p08V_125C shift:fast_1p32V_m40C; do \
+	  BOUNDARY_RUN=$(CHECKS_SIGNOFF)/aflao_rast BOUNDARY_MODE=$${run%%:*} BOUNDARY_CORNER=$${run##*:} \
+	    BOUNDARY_OUT=$(BOUNDARY_OUT)/$${run%%:*}.$${run##*:}.txt \
+	    openroad -no_init -no_splash -threads 4 -exit scripts/boundary_signoff.tcl >$(BOUNDARY_OUT)/$${run%%:*}.$${run##*:}.log 2>&1 || \
+	    { tail -5 $(BOUNDARY_OUT)/$${run%%:*}.$${run##*:}.log; exit 1; }; \
+	done
+	python3 scripts/boundary_compare.py --signoff $(BOUNDARY_OUT)/*.txt \
+	  --flat $(CHECKS_OUT)/flat_timing/{func,bist,shift}.{slow,fast}/boundary.txt $(CHECKS_OUT)/flat_timing/func.typ/boundary.txt \
+	  | tee $(BOUNDARY_OUT)/compare.txt

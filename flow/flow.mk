@@ -13,7 +13,7 @@ settings = flow/$(1)/config.mk $(wildcard flow/$(1)/*.py constraints/$(1).*.sdc)
 backend_settings = $(call settings,$(1)) $(wildcard flow/$(1)/backend.mk flow/$(1)/*.sdc)
 hooks = $(wildcard $(foreach name,$(2),flow/common/$(name).tcl flow/$(1)/$(name).tcl))
 floorplan_hooks = outline macros keepouts tapcell scan_replace pdn make_tracks fastroute
-place_hooks = scan_stitch pins
+place_hooks = scan_stitch pins spare_cells spare_mix
 cts_hooks = clock_trunk post_cts clock_fanout delay_cells
 route_hooks = global_route post_global_route delay_cells
 
@@ -33,6 +33,9 @@ RAST_ABSTRACT = $(addprefix $(RAST_ABSTRACT_DIR)/,rast_channel.lef rast_channel_
 # per-level make arguments: the top reads the partition's views from the abstract's folder
 rast_channel_ARGUMENTS =
 aflao_rast_ARGUMENTS = PARTITION_DIR=$(CURDIR)/$(RAST_ABSTRACT_DIR)
+
+# the top's tree stage balances the spine to the partition's mean sink arrival
+aflao_rast_CTS_INPUTS = $(if $(filter 6_final,$(RAST_ABSTRACT_SOURCE)),$(addprefix $(RAST_ABSTRACT_DIR)/,rast_channel_slow.clock rast_channel_fast.clock))
 
 # the partition's GDS is merged into the top's at the finish stage
 aflao_rast_FINISH_INPUTS = $(RAST_ABSTRACT_DIR)/6_final.gds
@@ -54,7 +57,7 @@ $(eval $(call flow_stage,$(1),floorplan,do-floorplan,\
 $(eval $(call flow_stage,$(1),place,do-place,\
   $(call FLOW_RESULTS,$(1))/2_floorplan.odb $(call settings,$(1)) $(call hooks,$(1),$(place_hooks)),$(1)-floorplan,3_place.odb))
 $(eval $(call flow_stage,$(1),cts,do-cts,\
-  $(call FLOW_RESULTS,$(1))/3_place.odb $(call backend_settings,$(1)) $(call hooks,$(1),$(cts_hooks)),$(1)-place,4_cts.odb))
+  $(call FLOW_RESULTS,$(1))/3_place.odb $(call backend_settings,$(1)) $(call hooks,$(1),$(cts_hooks)) $($(1)_CTS_INPUTS),$(1)-place,4_cts.odb))
 $(eval $(call flow_stage,$(1),route,do-route,\
   $(call FLOW_RESULTS,$(1))/4_cts.odb $(call backend_settings,$(1)) $(call hooks,$(1),$(route_hooks)),$(1)-cts,5_route.odb))
 $(eval $(call flow_stage,$(1),finish,do-finish do-gds,\
@@ -73,22 +76,29 @@ $(eval $(call flow_level,aflao_rast,$(RAST_ABSTRACT),rast_channel-abstract))
 # abstracts
 # Each corner's Liberty is written in a session of its own: with several loaded, the
 # fast view would get the slow corner's clock-to-output and hide hold misses at the top.
+# A view of the routed hand-off reads sign-off's extraction of that layout.
 # $(1) level, $(2) variant, $(3) source stage, $(4) prerequisite target
 define level_abstract
 .PHONY: $(1)-abstract
 $(1)-abstract: $(4)
 	for corner in slow typ fast; do \
+	  case $$$$corner in slow) full=slow_1p08V_125C ;; typ) full=typ_1p20V_25C ;; fast) full=fast_1p32V_m40C ;; esac; \
+	  spef=$(if $(filter 6_final,$(3)),build/signoff/$(1)_extract_handoff/parasitics/$$$$full.spef); \
 	  $(FLOW_RUN) $(1) abstract_$$$$corner \
 	    build/$(1)/results/ihp-sg13g2/$(1)/$(2)/$(1)_$$$$corner.lib run \
 	    "$(strip $(FLOW_ARGUMENTS) $($(1)_ARGUMENTS)) FLOW_VARIANT=$(2) CORNERS=$$$$corner ABSTRACT_SOURCE=$(3) \
-	      RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$$$corner" \
-	    build/$(1)/results/ihp-sg13g2/$(1)/$(2)/$(3).odb \
-	    flow/$(1)/config.mk flow/$(1)/backend.mk flow/common/abstract.tcl || exit 1; \
+	      RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$$$corner \
+	      ABSTRACT_SPEF=$$$${spef:+$(CURDIR)/$$$$spef}" \
+	    build/$(1)/results/ihp-sg13g2/$(1)/$(2)/$(3).odb $$$$spef \
+	    flow/$(1)/config.mk flow/$(1)/backend.mk flow/common/abstract.tcl flow/common/clock_sinks.tcl || exit 1; \
 	done
 endef
 
-$(eval $(call level_abstract,rast_channel,$(RAST_ABSTRACT_VARIANT),$(RAST_ABSTRACT_SOURCE),rast_channel-$(RAST_ABSTRACT_STAGE)))
-$(eval $(call level_abstract,aflao_rast,$(aflao_rast_HANDOFF),6_final,aflao_rast-$(aflao_rast_HANDOFF)))
+# the partition's abstract for the top: the hand-off after its extraction, or a stage
+# of the base variant for a trial of the top
+RAST_ABSTRACT_PREREQUISITE = $(if $(filter 6_final,$(RAST_ABSTRACT_SOURCE)),rast_channel-extract_handoff,rast_channel-$(RAST_ABSTRACT_STAGE))
+$(eval $(call level_abstract,rast_channel,$(RAST_ABSTRACT_VARIANT),$(RAST_ABSTRACT_SOURCE),$(RAST_ABSTRACT_PREREQUISITE)))
+$(eval $(call level_abstract,aflao_rast,$(aflao_rast_HANDOFF),6_final,aflao_rast-extract_handoff))
 
 # ECO on the routed levels
 # Sign-off's own extraction of the base layout is read by the ECO, so that it repairs the
