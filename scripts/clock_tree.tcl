@@ -4,6 +4,7 @@
 set latency_limit [setting FLAT_LATENCY_LIMIT 5.1]
 set skew_limit [setting FLAT_SKEW_LIMIT 0.6]
 set pin_count [setting FLAT_CLOCK_PIN_COUNT 10]
+set share_limit [setting FLAT_SHARE_LIMIT 0.15]
 
 # sinks
 # Flop clock pins come from all_registers. A macro's BIST clock pins have no
@@ -104,6 +105,28 @@ foreach instance $partitions {
   set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
   puts $report [format "%-12s %9.3f %9.3f %9.3f" $name $pin_arrival $mean [expr {$mean - $pin_arrival}]]
 }
+
+# spine against partitions
+# The clock budget gives the spine's registers 0.15 ns on the mean of each partition copy's
+# registers, judged at the slow and fast corners.
+set share 0.0
+if {[dict exists $groups aflao_rast]} {
+  set spine_values [dict get $groups aflao_rast]
+  set spine_mean [expr {[tcl::mathop::+ {*}$spine_values] / [llength $spine_values]}]
+  puts $report ""
+  puts $report [format "%-12s %9s %9s" partition mean spine-mean]
+  foreach instance $partitions {
+    set name [get_full_name $instance]
+    if {![dict exists $groups $name]} continue
+    set values [dict get $groups $name]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    puts $report [format "%-12s %9.3f %9.3f" $name $mean [expr {$spine_mean - $mean}]]
+    set share [expr {max($share, abs($spine_mean - $mean))}]
+  }
+  puts $report [format "spine share %.3f ns (limit %.3f at the slow and fast corners)" $share $share_limit]
+} else {
+  lappend failures no_spine_sinks
+}
 puts $report ""
 puts $report "latest sinks"
 foreach entry [lreverse [lrange $latencies end-[expr {$pin_count - 1}] end]] {
@@ -116,7 +139,7 @@ foreach entry [lrange $latencies 0 [expr {$pin_count - 1}]] {
 close $report
 
 lappend summary clock_sinks=[llength $latencies] [format latency_max=%.3f $latency_max] \
-  [format skew=%.3f $skew]
+  [format skew=%.3f $skew] [format spine_share=%.3f $share]
 if {$unclocked} {
   lappend failures unclocked_sinks=$unclocked
 }
@@ -127,4 +150,7 @@ if {$corner eq "slow" && $latency_max > $latency_limit} {
 }
 if {$skew > $skew_limit} {
   lappend failures skew
+}
+if {$corner in {slow fast} && $share > $share_limit} {
+  lappend failures spine_share
 }

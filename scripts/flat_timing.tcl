@@ -203,6 +203,20 @@ foreach {side name} {max setup min hold} {
     > $reports/boundary_$name.rpt
 }
 
+# the same by direction, for comparison with the top's sign-off run, which times the
+# partitions by their views
+set into [get_pins -of_objects $partitions -filter "direction == input"]
+set out_of [get_pins -of_objects $partitions -filter "direction == output"]
+set boundary_file [open $reports/boundary.txt w]
+foreach {direction pins} [list into $into out_of $out_of] {
+  foreach {side name} {max setup min hold} {
+    set ends [find_timing_paths -path_delay $side -through $pins -group_path_count 1]
+    set slack [expr {[llength $ends] ? [format %.4f [get_property [lindex $ends 0] slack]] : "none"}]
+    puts $boundary_file "boundary mode=$mode corner=$corner direction=$direction side=$name slack=$slack"
+  }
+}
+close $boundary_file
+
 # scan enable
 # In shift mode scan_en is left free, so its network into every scan flop is timed.
 if {$mode eq "shift"} {

@@ -21,7 +21,9 @@ export REPAIR_MAX_WIRE_LENGTH = 600
 
 # routing and finishing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/aflao_rast/global_route.tcl
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/common/post_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/aflao_rast/post_global_route.tcl
+export SKIP_ANTENNA_REPAIR = 1
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 # antenna repair in the ECO rounds aims this far (percent) below
 # the limit: every antenna limit is lowered by it while the repair runs (flow/common/antenna_margin.tcl)
 export ANTENNA_RATIO_MARGIN = 10

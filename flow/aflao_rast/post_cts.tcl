@@ -1,24 +1,26 @@
 # spine latency
 # The spine's registers must arrive with the partitions' registers, that is at the
-# partition pin's arrival plus the middle of the pin-to-sink range in the partition's
-# view. Buffers are added ahead of the spine tap while they bring the larger of the
-# slow and fast offsets down. A buffer stage loses more of its delay from slow to fast
-# than the partition's tree does, so the two offsets cannot both be zero.
-# The leaves are sized before the spine is tuned, since that changes the spine's arrival.
+# partition pin's arrival plus the partition's mean sink arrival from its clock pin, which
+# its abstract writes beside each view. Buffers are added ahead of the spine tap while
+# they bring the larger of the slow and fast offsets down. A buffer stage loses more of
+# its delay from slow to fast than the partition's tree does, so the two offsets cannot
+# both be zero. The leaves are sized before the spine is tuned, since that changes the
+# spine's arrival.
 source $::env(FLOW_DIR)/common/clock_fanout.tcl
 size_clock_leaves
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
 
-proc liberty_clock_tree {corner side} {
-  set view [open [file join [file dirname $::env(ADDITIONAL_SLOW_LIBS)] rast_channel_$corner.lib]]
-  set text [read $view]
-  close $view
-  set start [string first {pin("clk")} $text]
-  set group [string range $text $start [expr {$start + 2000}]]
-  set pattern [string map [list SIDE $side] {SIDE_clock_tree_path;\s*cell_rise\(scalar\)\s*.\s*values\("([0-9.]+)"}]
-  if {$start < 0 || ![regexp $pattern $group -> value]} {
-    error "spine latency: no ${side}_clock_tree_path on clk in the $corner view"
+proc partition_mean {corner} {
+  set path [file join [file dirname $::env(ADDITIONAL_SLOW_LIBS)] rast_channel_$corner.clock]
+  if {![file exists $path]} {
+    error "spine latency: $path is missing"
+  }
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  if {![regexp {mean_sink_arrival_ns\s+([0-9.]+)} $text -> value]} {
+    error "spine latency: no mean_sink_arrival_ns in $path"
   }
   return $value
 }
@@ -47,7 +49,7 @@ proc spine_offsets {} {
   upvar partition_pins partition_pins spine_pins spine_pins
   set offsets {}
   foreach corner {slow fast} {
-    set inside [expr {([liberty_clock_tree $corner min] + [liberty_clock_tree $corner max]) / 2}]
+    set inside [partition_mean $corner]
     lappend offsets [expr {[mean_arrival $spine_pins $corner] - [mean_arrival $partition_pins $corner] - $inside}]
   }
   return $offsets
@@ -79,7 +81,6 @@ for {set stage 0} {$stage < 40} {incr stage} {
   insert_buffer -buffer_cell sg13g2_buf_4 -net $input -load_pins [get_pins clk_spine_tap/A] \
     -location [list [expr {double($tap_x) / $dbu}] [expr {double($tap_y) / $dbu - 4 * ($stage + 1)}]] \
     -buffer_name clk_spine_delay$stage -net_name clk_spine_delay$stage
-  set_dont_touch [get_nets -of_objects [get_pins "clk_spine_delay$stage/A clk_spine_delay$stage/X"]]
   estimate_parasitics -placement
   set trial [spine_offsets]
   set step [lmap after $trial before $offsets {expr {$after - $before}}]
@@ -87,5 +88,35 @@ for {set stage 0} {$stage < 40} {incr stage} {
 }
 puts [format "spine latency: offset %.3f slow, %.3f fast with %d delay stages" {*}$offsets $stage]
 
+# delay stages, found from the tap by their drivers
+# insert_buffer appends a number to the names that it is given. dont_touch on the
+# stages' nets stops antenna repair on the clock root (ODB-0373), and global_connect
+# skips a dont_touch instance (ODB-0383), so the stages are joined to the supplies
+# first and then marked. Repair after the tree leaves clock nets alone; the chain is
+# traced again after it and must be unchanged.
+proc spine_stages {count} {
+  set stages {}
+  set pin [get_pins clk_spine_tap/A]
+  for {set index 0} {$index < $count} {incr index} {
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    set instance [get_cells -of_objects $driver]
+    if {[get_property [get_lib_cells -of_objects $instance] name] ne "sg13g2_buf_4"} {
+      error "spine latency: [get_full_name $driver] drives the spine where delay stage $index was inserted"
+    }
+    lappend stages [get_full_name $instance]
+    set pin [get_pins [get_full_name $instance]/A]
+  }
+  return $stages
+}
+set stages [spine_stages $stage]
+global_connect
+foreach name $stages {
+  [[ord::get_db_block] findInst $name] setDoNotTouch 1
+}
+puts "spine latency: delay stages [join $stages {, }]"
+
 # timing repair
 source $::env(FLOW_DIR)/common/post_cts.tcl
+if {[spine_stages [llength $stages]] ne $stages} {
+  error "spine latency: the delay stages changed in repair"
+}
