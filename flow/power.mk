@@ -53,8 +53,13 @@ power-breakdown-bad-input:
 
 # the partition's power at each corner on the workload, for the chip's power plan
 # The typical figure repeats the sign-off run's, to within the rounding of its sum.
+# Sign-off counts each SRAM's enable pins as independent; the shared-enable estimate of
+# scripts/power_breakdown.py is repeated with each corner's SRAM liberty, so that a power plan
+# can take the larger figure.
+POWER_SRAM_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist
+
 .PHONY: power-corners
-power-corners:
+power-corners: $(POWER_OUT)/rast_channel/sram.tsv
 	mkdir -p $(POWER_OUT)
 	: >$(POWER_OUT)/rast_channel_corners.txt
 	for corner in slow_1p08V_125C:slow_1p08V_125C typ_1p20V_25C:typ_1p20V_25C fast_1p32V_m40C:fast_1p32V_m55C; do \
@@ -62,4 +67,8 @@ power-corners:
 	    openroad -no_init -no_splash -threads 2 -exit scripts/corner_power.tcl >$(POWER_OUT)/corner_$${corner%%:*}.log 2>&1; \
 	  grep -q '^corner_power corner=' $(POWER_OUT)/corner_$${corner%%:*}.log || { tail -5 $(POWER_OUT)/corner_$${corner%%:*}.log; exit 1; }; \
 	  grep '^corner_power corner=' $(POWER_OUT)/corner_$${corner%%:*}.log | tee -a $(POWER_OUT)/rast_channel_corners.txt; \
+	  python3 scripts/power_breakdown.py $(POWER_SIGNOFF)/rast_channel $(POWER_OUT)/rast_channel \
+	    --sram-liberty $(POWER_SRAM_LIB)_$${corner##*:}.lib --tied-total-only >$(POWER_OUT)/tied_$${corner%%:*}.log 2>&1; \
+	  grep -q '^tied_enable ' $(POWER_OUT)/tied_$${corner%%:*}.log || { tail -5 $(POWER_OUT)/tied_$${corner%%:*}.log; exit 1; }; \
+	  sed "s/^tied_enable /tied_enable corner=$${corner%%:*} /" $(POWER_OUT)/tied_$${corner%%:*}.log | tee -a $(POWER_OUT)/rast_channel_corners.txt; \
 	done

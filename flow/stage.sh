@@ -44,6 +44,12 @@ if [ -f "$output" ] && [ -f "$stamps/$stage.sha256" ] && [ "$(cat "$stamps/$stag
   exit 0
 fi
 
+# STAMP_LIST=1 lists what would run, and runs nothing
+if [ -n "${STAMP_LIST:-}" ]; then
+  echo "$level $stage: would run"
+  exit 0
+fi
+
 rm -f "$stamps/$stage.sha256"
 start=$(date +%s)
 # The stage's targets depend on one another, so the flow's make runs them one at a time

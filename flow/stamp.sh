@@ -36,6 +36,12 @@ if [ -f "$output" ] && [ -f "$stamps/$name.sha256" ] && [ "$(cat "$stamps/$name.
   exit 0
 fi
 
+# STAMP_LIST=1 lists what would run, and runs nothing
+if [ -n "${STAMP_LIST:-}" ]; then
+  echo "$name: would run"
+  exit 0
+fi
+
 rm -f "$stamps/$name.sha256"
 start=$(date +%s)
 bash -c "$command"

@@ -16,23 +16,6 @@ aflao_rast,setup_slack_ns,0.198177
 aflao_rast,synth_cells,8514
 aflao_rast,timed_endpoints,16088
 aflao_rast,wire_length_um,1.57904e+06
-aflao_rast_status_clear,bench_dropped_samples,0
-aflao_rast_status_clear,bench_mbist_cycles,10263
-aflao_rast_status_clear,bench_plane_columns_per_cycle,2
-aflao_rast_status_clear,bench_readout_cycles,8192
-aflao_rast_status_clear,cell_area_um2,266053
-aflao_rast_status_clear,core_area_um2,1.31093e+07
-aflao_rast_status_clear,die_area_um2,1.31743e+07
-aflao_rast_status_clear,excepted_endpoints,480
-aflao_rast_status_clear,exceptions,9
-aflao_rast_status_clear,hold_slack_ns,0.150272
-aflao_rast_status_clear,max_delays_ns,25
-aflao_rast_status_clear,period_ns,10
-aflao_rast_status_clear,power_mw,213.927
-aflao_rast_status_clear,setup_slack_ns,0.192032
-aflao_rast_status_clear,synth_cells,8514
-aflao_rast_status_clear,timed_endpoints,16104
-aflao_rast_status_clear,wire_length_um,1.56695e+06
 rast_channel,bench_dropped_samples,0
 rast_channel,bench_mbist_cycles,10263
 rast_channel,bench_plane_columns_per_cycle,2

@@ -104,8 +104,8 @@ def read_figures(path):
 
 
 # energy per rising edge of each when condition on the SRAM clock pins
-def read_sram_clock_power(run):
-    libraries = re.findall(r'"([^"]+\.lib)"', Path(run, "power", "power.tcl").read_text())
+def read_sram_clock_power(run, liberty=None):
+    libraries = [liberty] if liberty else re.findall(r'"([^"]+\.lib)"', Path(run, "power", "power.tcl").read_text())
     for library in libraries:
         text = Path(library).read_text() if Path(library).is_file() else ""
         start = re.search(r"cell\s*\(\s*\"?%s\"?\s*\)" % SRAM_CELL, text)
@@ -452,7 +452,7 @@ def analyse(args):
                "the register internal power left is taken as the clock-pin part. Register data is the rest of the "
                "register power.\n")
     if sram_cases:
-        library, energies = read_sram_clock_power(run)
+        library, energies = read_sram_clock_power(run, args.sram_liberty)
         for port, pin in (("A", "A_CLK"), ("B", "B_CLK")):
             if not all(f"{port}_MEN" in when for when, _ in energies[pin]):
                 raise InputError(f"{library}: {pin} internal power does not key on {port}_MEN")
@@ -472,6 +472,9 @@ def analyse(args):
                        "condition such as A_MEN & A_REN with the product of the two duties, where the true share "
                        "is the duty itself, so that port's access power comes out low by a factor equal to the duty.\n")
             tied_rows, tied_total = tied_enable_estimate(energies, sram_notes, srams, pin_activity, clock_cycles)
+            if args.tied_total_only:
+                return (f"tied_enable library={Path(library).name} extra_mw={tied_total * 1e3:.3f} "
+                        f"as_analysed_mw={sum(float(row[3]) for row in tied_rows):.3f}\n")
             out.append(list_table(f"SRAM clock pin power with shared enable nets counted once, estimate, "
                                   f"{figures['name']}",
                                   ["instance", "pin", "enable duty", "as analysed mW", "shared nets mW",
@@ -530,6 +533,9 @@ def main():
     parser.add_argument("--instances", help="instances.tsv to read instead of the run's own")
     parser.add_argument("--clock", default="clk", help="clock port")
     parser.add_argument("--partition-cell", default="rast_channel", help="cell of the hardened partition")
+    parser.add_argument("--sram-liberty", help="SRAM liberty of another corner for the shared-enable estimate")
+    parser.add_argument("--tied-total-only", action="store_true",
+                        help="print only the shared-enable estimate's difference")
     args = parser.parse_args()
     try:
         text = analyse(args)
