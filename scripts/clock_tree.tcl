@@ -9,8 +9,14 @@ set share_limit [setting FLAT_SHARE_LIMIT 0.15]
 # sinks
 # Flop clock pins come from all_registers. A macro's BIST clock pins have no
 # timing check of their own, so macro pins are taken from the clock network.
+# Spare flops have their clock pins tied low and are counted apart.
 set sinks [dict create]
+set tied 0
 foreach pin [all_registers -clock_pins] {
+  if {[sta::pin_sim_logic_value $pin] in {0 1}} {
+    incr tied
+    continue
+  }
   dict set sinks [get_full_name $pin] $pin
 }
 foreach instance [get_cells -hierarchical *] {
@@ -62,7 +68,8 @@ foreach entry $latencies {
 
 set report [open $reports/clock_tree.rpt w]
 puts $report "clock insertion delay, corner $corner, mode $mode"
-puts $report [format "sinks %d, unclocked %d" [llength $latencies] $unclocked]
+puts $report [format "sinks %d, unclocked %d, register clock pins tied to a constant %d" [llength $latencies] \
+  $unclocked $tied]
 puts $report [format "latest %.3f ns at %s (limit %.3f at the slow corner)" $latency_max [lindex $latest 0] \
   $latency_limit]
 puts $report [format "earliest %.3f ns at %s" [lindex $earliest 1] [lindex $earliest 0]]

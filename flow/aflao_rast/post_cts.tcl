@@ -57,8 +57,9 @@ proc spine_offsets {} {
 
 set partition_pins [get_pins u_channel*/clk]
 set spine_pins {}
+# spare flops have their clock pins tied and are no sinks
 foreach pin [all_registers -clock_pins] {
-  if {![string match u_channel* [get_full_name $pin]]} {
+  if {![string match u_channel* [get_full_name $pin]] && [sta::pin_sim_logic_value $pin] ni {0 1}} {
     lappend spine_pins $pin
   }
 }
