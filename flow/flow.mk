@@ -140,7 +140,7 @@ aflao_rast_LAYOUT_VAR = top
 # the top is timed against the partition's views and merged with its GDS
 aflao_rast_ECO_INPUTS = $(RAST_ABSTRACT) $(RAST_ABSTRACT_DIR)/6_final.gds
 # trunk nets are routed again in full (flow/common/eco.tcl)
-aflao_rast_ECO_ARGUMENTS = ECO_REROUTE_RULED_NETS=1
+aflao_rast_ECO_ARGUMENTS = ECO_REROUTE_RULED_NETS=1 ECO_FRESH_GLOBAL_ROUTE=1
 
 # $(1) level, $(2) variant repaired, $(3) variant written, $(4) extraction, $(5) its prerequisite
 # Each level takes a second round, against the extraction of the first: in the partition,

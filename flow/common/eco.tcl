@@ -27,6 +27,13 @@ foreach inst [$block getInsts] {
 
 set_dont_use $::env(DONT_USE_CELLS)
 remove_fillers
+
+# Where the level asks for it, the global routes are made again before the repair, which
+# builds its trees from them: at the top a second round stopped on RSZ-0074 on a net whose
+# stored routes reached one of its three loads (fanout2463/X).
+if {[info exists ::env(ECO_FRESH_GLOBAL_ROUTE)] && $::env(ECO_FRESH_GLOBAL_ROUTE)} {
+  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_start.rpt
+}
 global_route -start_incremental
 
 # clock fanout
