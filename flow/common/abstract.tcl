@@ -50,15 +50,14 @@ write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME
 set summary [open $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.clock w]
 if {[string match {[123]_*} $source]} {
   puts $summary "ideal clock, from $source"
-  close $summary
-  return
+} else {
+  source $::env(FLOW_DIR)/common/clock_sinks.tcl
+  lassign [clock_sink_arrivals [get_ports clk]] sinks earliest latest mean
+  puts $summary "sinks $sinks"
+  puts $summary [format "earliest_sink_arrival_ns %.4f" $earliest]
+  puts $summary [format "latest_sink_arrival_ns %.4f" $latest]
+  puts $summary [format "mean_sink_arrival_ns %.4f" $mean]
+  puts [format "abstract: %s corner, %d clock sinks, arrival %.3f to %.3f ns, mean %.3f ns" \
+    $corner $sinks $earliest $latest $mean]
 }
-source $::env(FLOW_DIR)/common/clock_sinks.tcl
-lassign [clock_sink_arrivals [get_ports clk]] sinks earliest latest mean
-puts $summary "sinks $sinks"
-puts $summary [format "earliest_sink_arrival_ns %.4f" $earliest]
-puts $summary [format "latest_sink_arrival_ns %.4f" $latest]
-puts $summary [format "mean_sink_arrival_ns %.4f" $mean]
 close $summary
-puts [format "abstract: %s corner, %d clock sinks, arrival %.3f to %.3f ns, mean %.3f ns" \
-  $corner $sinks $earliest $latest $mean]
