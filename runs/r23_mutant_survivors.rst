@@ -199,7 +199,12 @@ and ``p105_bad`` named)::
     MUTANT PROOFS PASS 17 of 17 in 894 s
 
 An earlier run of the same set with ``p105`` and ``p105_bad`` named ended in ``MUTANT PROOFS FAIL``, with both
-at ``ERROR rc=16``.
+at ``ERROR rc=16``. Once the two proofs read the clock gate under their own names, they were run again
+(``scripts/mutant_proofs.sh p105 p105_bad``)::
+
+    p105_bad  FAIL               4 s, step 9
+    p105      PASS            1010 s
+    MUTANT PROOFS PASS 2 of 2 in 1010 s
 
 Checks
 ------
