@@ -26,6 +26,8 @@ read_db $::so::odb
 sta::set_path_divider [lindex [exec grep -m1 DIVIDER $::so::spef] 1]
 read_spef $::so::spef
 sta::set_path_divider /
+# the run writes its constraints in fF
+set_cmd_units -time ns -capacitance fF -resistance kohm
 read_sdc $folder/effective.sdc
 
 set partitions [get_cells -filter "ref_name == rast_channel" *]
@@ -33,8 +35,13 @@ if {[llength $partitions] == 0} {
   puts "boundary_signoff: no partition instance"
   exit 1
 }
-set into [get_pins -of_objects $partitions -filter "direction == input"]
-set out_of [get_pins -of_objects $partitions -filter "direction == output"]
+# The clock, scan and test pins are left out: the views time the latter as the flow constraints do, with the
+# test controls free, where the flat check holds them by the mode's case analysis.
+proc functional_pins {pins} {
+  lmap pin $pins {expr {[regexp {/(clk|scan_in|scan_out|scan_en|test_mode)(\[|$)} [get_full_name $pin]] ? [continue] : $pin}}
+}
+set into [functional_pins [get_pins -of_objects $partitions -filter "direction == input"]]
+set out_of [functional_pins [get_pins -of_objects $partitions -filter "direction == output"]]
 set out [open $::env(BOUNDARY_OUT) w]
 foreach {direction pins} [list into $into out_of $out_of] {
   foreach {side name} {max setup min hold} {

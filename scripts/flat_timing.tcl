@@ -205,8 +205,13 @@ foreach {side name} {max setup min hold} {
 
 # the same by direction, for comparison with the top's sign-off run, which times the
 # partitions by their views
-set into [get_pins -of_objects $partitions -filter "direction == input"]
-set out_of [get_pins -of_objects $partitions -filter "direction == output"]
+# The clock, scan and test pins are left out: the views time the latter as the flow constraints do, with the
+# test controls free, where the flat check holds them by the mode's case analysis.
+proc functional_pins {pins} {
+  lmap pin $pins {expr {[regexp {/(clk|scan_in|scan_out|scan_en|test_mode)(\[|$)} [get_full_name $pin]] ? [continue] : $pin}}
+}
+set into [functional_pins [get_pins -of_objects $partitions -filter "direction == input"]]
+set out_of [functional_pins [get_pins -of_objects $partitions -filter "direction == output"]]
 set boundary_file [open $reports/boundary.txt w]
 foreach {direction pins} [list into $into out_of $out_of] {
   foreach {side name} {max setup min hold} {
