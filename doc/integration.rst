@@ -30,23 +30,23 @@ display memory controller to the mean insertion delay below, at each corner.
      - Earliest to latest sink
      - Mean at the top's own registers
    * - slow (1.08 V, 125 C)
-     - 3.629 ns
-     - 3.444 to 3.840 ns
-     - 3.815 ns
+     - 3.617 ns
+     - 3.387 to 3.903 ns
+     - 3.562 ns
    * - typical (1.20 V, 25 C)
      - 2.357 ns
-     - 2.244 to 2.466 ns
-     - 2.449 ns
+     - 2.182 to 2.535 ns
+     - 2.291 ns
    * - fast (1.32 V, -40 C)
-     - 1.657 ns
-     - 1.575 to 1.730 ns
-     - 1.715 ns
+     - 1.664 ns
+     - 1.535 to 1.793 ns
+     - 1.607 ns
 
 These are late arrivals with the 5% on-chip-variation derate, measured over all 20,897 sinks of the merged
 design by the flat timing check of ``make checks`` in ``func``, on sign-off's extraction of both levels in the
-closing build of release 1.2, one ``make signoff`` from an empty folder at commit 588d246
-(runs/r21_closing_build.rst). The top's own registers sit 0.19 ns after the mean over all sinks at the slow
-corner, inside the skew limit.
+closing build of release 1.3 at commit b242a08 (runs/r27_closing_build.rst). The top's own registers sit
+0.055 ns before the mean over all sinks at the slow corner, and their mean lies within 0.065 ns of each
+partition copy's mean at every corner.
 
 Port budgets
 ------------
@@ -88,10 +88,11 @@ The acquisition budget is short because the ADC capture block is adjacent. The c
 longer because the display memory controller is far away. ``rst_n`` has no budget. It may be asserted at
 any time, and its release is synchronized inside the block.
 
-In the closing build of release 1.2 (commit 588d246) the command and readout budgets leave the slack below at
+In the closing build of release 1.3 (commit b242a08) the command and readout budgets leave the slack below at
 the slow corner, in ``func`` and ``bist`` alike. The figures come from the flat timing check of ``make checks``,
-which counts each budget from a register whose clock arrives at 3.631 ns, 2 ps after the mean insertion delay
-of 3.629 ns given above. The top's sign-off run reads a worst setup slack of +0.198 ns; it times the
+which counts each budget from a register near the mean insertion delay given above. The top's own registers,
+which capture ``ro_ready``, now sit 0.055 ns before that mean, where they sat 0.19 ns after it in release 1.2,
+so this path lost the difference. The top's sign-off run reads a worst setup slack of +0.259 ns; it times the
 partitions by their Liberty views, so only the top's own registers can serve as its reference, and it
 reads the flow platform's copy of the standard-cell library, which has no pin capacitance ranges
 (runs/r14_port_reference.rst).
@@ -103,11 +104,11 @@ reads the flow platform's copy of the standard-cell library, which has no pin ca
      - Path
      - Slack
    * - input
-     - ``ro_ready`` to ``u_readout_engine/ro_data[49]``
-     - +0.249 ns
+     - ``ro_ready`` to the ``u_readout_engine/ro_data`` registers
+     - +0.071 ns
    * - output
      - not in the check's report of the ten worst paths of the clock group, all ``ro_ready`` inputs
-     - above +0.301 ns
+     - above +0.157 ns
 
 
 Partition budgets
@@ -146,7 +147,7 @@ register through the test bypass), so it has a bound instead of a clocked budget
      - 24.0 ns
      - 20.0 ns
 
-The flat timing check of the release 1.2 closing build (commit 588d246) reads the four partition copies with the top, each on its own
+The flat timing check of the release 1.3 closing build (commit b242a08) reads the four partition copies with the top, each on its own
 extraction, and reports the worst path through any partition pin. These are the slacks that close the budgets
 above across the boundary.
 
@@ -159,24 +160,24 @@ above across the boundary.
      - Hold
    * - ``func``, ``bist``
      - slow
-     - +7.166 ns
-     - +1.610 ns
+     - +6.183 ns
+     - +1.988 ns
    * - ``func``
      - typical
-     - +8.127 ns
-     - +0.942 ns
+     - +7.576 ns
+     - +1.151 ns
    * - ``func``, ``bist``
      - fast
-     - +8.655 ns
-     - +0.586 ns
+     - +8.359 ns
+     - +0.688 ns
    * - ``shift``
      - slow
-     - +13.922 ns
-     - +0.925 ns
+     - +11.657 ns
+     - +1.254 ns
    * - ``shift``
      - fast
-     - +17.587 ns
-     - +0.311 ns
+     - +16.839 ns
+     - +0.451 ns
 
 The partition's budgets assume the mean arrival at its own sinks. Measured from the partition's clock root
 (the first cell on its ``clk`` net) in the same flat runs, that mean is the same for all four copies within
@@ -189,14 +190,14 @@ The partition's budgets assume the mean arrival at its own sinks. Measured from 
      - Mean over the four copies
      - Range over the copies
    * - slow
-     - 1.819 ns
-     - 1.816 to 1.821 ns
+     - 1.834 ns
+     - 1.833 to 1.834 ns
    * - typical
-     - 1.185 ns
-     - 1.182 to 1.187 ns
+     - 1.200 ns
+     - 1.200 to 1.200 ns
    * - fast
-     - 0.829 ns
-     - 0.827 to 0.831 ns
+     - 0.844 ns
+     - 0.844 to 0.844 ns
 
 
 Reset and mode sequencing
@@ -254,9 +255,9 @@ Power
 -----
 
 Power of one ``rast_channel`` on the sustained workload (the testbench's ``workload`` run, ``func``, 100 MHz), from
-the sign-off extraction of the release 1.2 closing build at 588d246 (``make power-corners``,
-runs/r21_closing_build.rst). The whole design takes 176.81 mW at the typical corner, of which the top's own
-cells are 17.83 mW.
+the sign-off extraction of the release 1.3 closing build at b242a08 (``make power-corners``,
+runs/r27_closing_build.rst). The whole design takes 176.38 mW at the typical corner, of which the top's own
+cells are 17.67 mW.
 
 .. list-table:: ``rast_channel`` power on the workload (mW)
    :header-rows: 1
@@ -268,27 +269,48 @@ cells are 17.83 mW.
      - leakage
      - of which SRAM
    * - slow (1.08 V, 125 C)
-     - 31.70
-     - 26.95
-     - 4.70
+     - 31.64
+     - 26.91
+     - 4.68
      - 0.049
      - 10.87
    * - typical (1.20 V, 25 C)
-     - 39.73
-     - 34.04
-     - 5.67
+     - 39.66
+     - 33.99
+     - 5.66
      - 0.010
      - 14.07
    * - fast (1.32 V, -40 C)
-     - 49.91
-     - 43.13
-     - 6.75
+     - 49.83
+     - 43.07
+     - 6.74
      - 0.025
      - 18.49
 
 Sign-off's power analysis weighs each SRAM's enable pins as independent, while the RTL ties ``A_MEN`` to
-``A_REN`` and ``B_MEN`` to ``B_WEN``. An estimate with the tied enables (runs/r17_power_changes.rst) puts about
-10.4 mW more per partition at the typical corner; a power plan should allow for it.
+``A_REN`` and ``B_MEN`` to ``B_WEN``. The project's estimate with the tied enables (scripts/power_breakdown.py,
+runs/r16_power_baseline.rst, SRAM power) counts the SRAM clock pins with each corner's SRAM Liberty. A power plan
+should take the larger figure of each row.
+
+.. list-table:: ``rast_channel`` power on the workload, as signed off and with the tied SRAM enables (mW)
+   :header-rows: 1
+
+   * - corner
+     - sign-off's figure
+     - SRAM clock pins added by the tied enables
+     - estimate with the tied enables
+   * - slow
+     - 31.64
+     - 7.93
+     - 39.57
+   * - typical
+     - 39.66
+     - 10.41
+     - 50.07
+   * - fast
+     - 49.83
+     - 13.18
+     - 63.01
 
 
 Hand-off views

@@ -458,3 +458,70 @@ before the clock tree. Area is standard-cell area without macros. A dash means t
      - -
      - -
      - r22_partition_views
+   * - mutant survivors on the release 1.2 RTL
+     - both
+     - 575b3fd
+     - mutant checks and proofs (p29, p105)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r23_mutant_survivors
+   * - spare islands, placed partition and top
+     - both
+     - 44f3d65
+     - global placement; floorplan check and its bad input
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r24_spare_islands
+   * - views without the clock driving cell, spine to the partition mean, development
+     - ``aflao_rast``
+     - 1513e60 to 94e2dbf
+     - tree stage stopped (spare clock pins), global route stopped (EST-0104), second ECO round stopped
+       (RSZ-0074), then hand-off
+     - +0.259
+     - 0
+     - +0.150
+     - 0
+     - -
+     - 263,614
+     - r25_views_spine
+   * - metal-only trial on the routed partition
+     - ``rast_channel``
+     - 94e2dbf
+     - two spares wired by metal; ``frozen`` with ``base_layers`` passed
+     - -
+     - -
+     - -
+     - 0
+     - 0
+     - 587,385
+     - r26_metal_trial
+   * - release 1.3 closing build
+     - ``rast_channel``
+     - b242a08
+     - sign-off, ``--release``
+     - +0.207
+     - 0
+     - +0.099
+     - 0
+     - clean
+     - 587,385
+     - r27_closing_build
+   * - release 1.3 closing build
+     - ``aflao_rast``
+     - b242a08
+     - sign-off, ``--release``; flat check passes (slow: setup +0.071 ns, skew 0.515 ns, spine share 0.065 ns)
+     - +0.259
+     - 0
+     - +0.150
+     - 0
+     - clean
+     - 263,614
+     - r27_closing_build

@@ -11,90 +11,92 @@ per bank, with memory BIST and full scan.
 
 ![aflao_rast routed, with the four rast_channel partitions drawn in from their own layout: SRAMs grey, standard cells coloured by unit; the spine in the middle holds the readout engine (pink), command decoder (green), BIST controller (red) and acquisition input (orange)](runs/pictures/aflao_rast_merged.png)
 
-Status: release 1.2 released, signed off by `signoff` on both levels at 588d246 with both power goals met
-----------------------------------------------------------------------------------------------------------
+Status: release 1.3 signed off by `signoff` on both levels at b242a08, both power goals met
+-----------------------------------------------------------------------------------------
 
-Release 1.2 recovers power on the sustained workload at the typical corner. The limits hold `power_mw` to at
-most 42.0 mW for `rast_channel` and 188.0 mW for the whole design, against 48.22 mW and 213.93 mW in release
-1.1 (runs/r16_power_baseline.rst), with every other target of release 1.1 still met. It is a full rebuild of
-both levels. The CLEAR packet of release 1.1 is part of rtl/command_decoder.sv, and the testbench and model
-are those of release 1.1. Two changes recover the power, each from the baseline's power report
-(runs/r17_power_changes.rst): every clock tree leaf that drives register clock pins alone is sized from
-`sg13g2_buf_16` to `sg13g2_buf_4` after the tree is built, at both levels, and each bank's five readout slots
-in the partition sit behind one clock gate that opens when the bank returns a word. The review of the
-change is in doc/design_review.rst (P1 to P6), and the budget by unit in doc/specification.rst (Power). The
-first build with these changes (78afaef, runs/r19_closing_build.rst) missed the flat check's clock skew, so the
-partition's tree is now balanced after the fanout split and the leaf sizing (runs/r20_clock_balance.rst), and
-the top's `func` and `bist` constraints hold the held BIST mode register at the mode's value, as each
-partition holds its `mbist_mode` pin, with a proof (`make mode-proofs`).
+Release 1.3 is a full rebuild of both levels with the function, outline, floorplan and every target of
+release 1.2. It adds islands of spare cells to both levels for metal-only fixes (doc/specification.rst,
+Floorplan, Spare cells; runs/r24_spare_islands.rst), and writes the timing views from constraints without the
+driving cell that the flow puts on `clk`, on sign-off's extraction of the hand-off layout. The top's spine is
+balanced to the partition's mean sink arrival, which the abstract now writes beside each view
+(runs/r25_views_spine.rst). A trial on the routed partition wired two spares into a live net by metal alone,
+and the command's `frozen` check with `base_layers`, `placement` and `pins` kept passed on it
+(runs/r26_metal_trial.rst). The testbench, model and limits are those of release 1.2.
 
-The figures below come from one `make -j2 signoff` in a fresh clone of commit 588d246 with build/ an empty
-folder (runs/r21_closing_build.rst). It ran to its end with `SIGNOFF PASS rast_channel: 29 passed` and
-`SIGNOFF PASS aflao_rast: 30 passed`, every project check passing, and `signoff run --release` passed on both
-levels (30 and 31 passed). The partition takes 39.74 mW and the whole design 176.81 mW, 17.6% and 17.4% below
-release 1.1. Commits after 588d246 change only records and documents; CI (`.ci/run`, with the locked files in
-place and an empty HOME) passed at 7042c6e with 8 of 8 steps.
+The figures below come from `make -j2 signoff` in a fresh clone with build/ an empty folder and the locked
+files in place (runs/r27_closing_build.rst). The first run, at 94e2dbf, built both levels through their
+ECO rounds and stopped in `views` on the macro map, which counted the spare flops as unchained scan flops.
+After that fix and one in the abstract of a placed stage (b242a08, no layout input changed), `make -j2
+signoff` ran again in the same clone: every flow stage was kept by its stamps, and both sign-off runs, the
+views and every check ran again to the end. It ended with `SIGNOFF PASS rast_channel: 29 passed` and
+`SIGNOFF PASS aflao_rast: 30 passed`, and `signoff run --release` passed on both levels. The release is
+therefore not the single uninterrupted run from an empty folder that was planned. CI (`.ci/run`, with the
+locked files in place and an empty HOME) passed at b242a08 with 8 of 8 steps.
 
 | release | commit | what changed | rebuild |
 |---|---|---|---|
 | 1.0 | 552a283 | first release, both levels signed off | `make -j2 signoff` in a clean clone of 552a283 |
 | 1.1 | 242b7c2 | CLEAR packet of the command link, as a functional ECO on the routed 1.0 top | `make -j2 signoff` in a clean clone of 242b7c2 (builds 1.0, then the ECO) |
 | 1.2 | 588d246 | CLEAR folded into the RTL; clock leaves sized, readout slots gated, partition tree balanced | `make -j2 signoff` in a clean clone of 588d246 |
+| 1.3 | b242a08 | spare islands at both levels; views without the clock driving cell; spine balanced to the partition's mean | `make -j2 signoff` in a clean clone of b242a08 |
 
-| target | required | release 1.1 (59d2478) | release 1.2 (588d246) | state |
+| target | required | release 1.2 (588d246) | release 1.3 (b242a08) | state |
 |---|---|---|---|---|
-| power on the workload, typical corner (`power_mw`) | at most 42.0 (partition), 188.0 (whole design) | 48.22 and 213.93 | 39.74 and 176.81 | met |
-| clock network power (`clock_power_mw`) | within the budget of doc/specification.rst (10.5 in the partition, 6.5 at the top) | 16.01 (partition), 9.08 (top) | 9.89 (partition), 5.91 (top) | met |
+| power on the workload, typical corner (`power_mw`) | at most 42.0 (partition), 188.0 (whole design) | 39.74 and 176.81 | 39.68 and 176.38 as signed off; the partition 50.07 with the tied SRAM enables (an estimate, doc/integration.rst, Power) | met |
+| clock network power (`clock_power_mw`) | within the budget of doc/specification.rst (10.5 in the partition, 6.5 at the top) | 9.89 (partition), 5.91 (top) | 9.80 (partition), 5.74 (top) | met |
 | testbench on RTL, 12 runs | all pass | pass | pass (sign-off bench, coverage and gatesim checks) | met |
 | columns per cycle, dropped samples, readout, BIST cycles | 2.0, 0, 8,192, 11,000 | 2.0, 0, 8,192, 10,263 | 2.0, 0, 8,192, 10,263 on RTL and on the routed netlists (netlist bench) | met |
 | coverage and mutants | 90%; 85% of 30, 70% of 20 | met | met on both levels (top 90% and 90%, partition 93.3% and 80%) | met |
-| setup and hold, every mode and corner, each level | no violation | +0.260 / +0.097 ns partition, +0.192 / +0.150 ns top | +0.211 / +0.100 ns partition, +0.198 / +0.150 ns top | met |
-| flat timing across both levels | no violation | met | setup +0.249 / +1.725 / +2.597 ns, hold +0.252 / +0.143 / +0.080 ns (slow / typical / fast) | met |
-| clock insertion / skew across both levels | 5.1 ns / 0.6 ns | 3.803 / 0.405 ns (slow) | 3.840 / 0.396 ns (slow); skew 0.222 typical, 0.155 fast | met |
-| hold buffers | under 10% of cell area | 4.47% of the design | 6.09% partition, 0.50% top, 5.54% design | met |
-| scan chains | at most 500 flops, within 10%, shift through all | met | 44 chains of 471 to 493 flops, shift through all | met |
+| setup and hold, every mode and corner, each level | no violation | +0.211 / +0.100 ns partition, +0.198 / +0.150 ns top | +0.207 / +0.099 ns partition, +0.259 / +0.150 ns top | met |
+| flat timing across both levels | no violation | setup +0.249 / +1.725 / +2.597 ns, hold +0.252 / +0.143 / +0.080 ns (slow / typical / fast) | setup +0.071 / +1.612 / +2.515 ns, hold +0.263 / +0.152 / +0.072 ns | met |
+| clock insertion / skew across both levels | 5.1 ns / 0.6 ns | 3.840 / 0.396 ns (slow) | 3.903 / 0.515 ns (slow); skew 0.353 typical, 0.258 fast | met |
+| spine registers against partition registers, flat check | 0.15 ns (Clocking, Insertion delay and skew) | 0.20 to 0.21 ns (slow), missed | 0.065 slow, 0.078 typical, 0.067 fast | met |
+| partition views' clock tree paths against an OpenSTA session of the routed partition | within 20 ps at each corner | 0.27 ns late (driving cell on `clk`) | 0.000 ns at slow, typical and fast; written mean within 1 ps | met |
+| spare islands, every register within 150 um of a full island | 150 um | no spares | 58 islands (928 cells) in the partition, 27 (432) at the top; farthest register 137.7 um (partition) and 138.2 um (top) on the routed levels | met |
+| hold buffers | under 10% of cell area | 6.09% partition, 0.50% top, 5.54% design | 5.80% partition, 0.41% top, 5.26% design | met |
+| scan chains | at most 500 flops, within 10%, shift through all | 44 chains of 471 to 493 flops, shift through all | 44 chains of 471 to 493 flops, shift through all; spare flops on no chain | met |
 | outlines (`die_area_um2`) | at most 2,890,000 and 13,180,000 um2 | 2,883,125 and 13,174,300 | 2,883,125 and 13,174,300 | met |
-| IR drop | 1.5% per level | 0.045% and 0.076% | 0.037% and 0.082% | met |
-| DRC and LVS, antenna | clean | clean | clean at both levels; the strict antenna deck finds no marker on either GDS | met |
-| four-state check, floorplan check | pass | pass | pass | met |
-| hand-off views | built by make | built | built by `make views` in the closing build | met |
+| IR drop | 1.5% per level | 0.037% and 0.082% | 0.038% and 0.074% | met |
+| DRC and LVS, antenna | clean | clean at both levels; strict antenna deck clean | clean at both levels; the strict antenna deck finds no marker on either GDS | met |
+| four-state check, floorplan check | pass | pass | pass; the floorplan check holds the spare grid at both levels | met |
+| hand-off views | built by make | built | built by `make views` in the closing build, with the mean sink arrival beside each view | met |
 
 Open:
 
-* The timing views of `rast_channel` (build/handoff and the views the top reads) are written with the
-  flow constraints' `sg13g2_buf_4` driving cell on `clk`, which the view script's `set_drive 0` does not take
-  off: every arc and the clock tree paths carry about 0.27 ns at the slow corner (mean sink arrival 2.098 ns
-  against 1.750 ns without it). The top's sign-off therefore reads the partition outputs' setup pessimistic
-  and their hold optimistic; the flat check, which reads both netlists and no view, passes at every corner.
-  The top's views carry the same driving cell on a port that drives one trunk buffer (not measured). A fix was
-  tried in a development run that stopped in the top's first ECO round (RSZ-0074) and is not in the
-  repository (runs/r22_partition_views.rst).
-* The same driving cell is why the top's spine registers arrive 0.20 to 0.21 ns after the partition registers
-  at the slow corner in the flat check, where the specification's clock budget (Clocking, Insertion delay and
-  skew) gives that pair 0.15 ns: the spine is balanced to the views' clock tree paths. The limit of 0.6 ns on
-  the whole skew holds (0.396 ns).
-* The spine delay stages' dont_touch in the top's tree stage matches no pin, since `insert_buffer` appends a
-  number to the names that it is given (ten `STA-0363` warnings). In the closing build the five stages stand as
-  inserted. Marking them works against the flow: on their nets antenna repair stops (ODB-0373), on the
-  instances `global_connect` skips their supply pins (runs/r22_partition_views.rst).
-* Stage stamps hash the make arguments, which hold absolute paths of the checkout (`RUN_SCRIPT`,
-  `PARTITION_DIR`, `ECO_SPEF_*`), so a checkout at another path reruns the ECO rounds, abstracts and the top's
-  stages although their content is unchanged.
+* The closing build is two runs in one clone (see above): the first stopped in `views` after both levels had
+  been built, and its layouts were kept by content for the second. No single uninterrupted `make -j2 signoff`
+  from an empty folder was made at b242a08.
+* The spine's delay stages are found from the spine tap by their drivers, joined to the supplies by
+  `global_connect`, then marked dont_touch, and the top's tree stage stops if its repair changes them. The ECO
+  rounds do not trace them again.
+* The flat check's clock skew at the slow corner rose from 0.396 to 0.515 ns (limit 0.6 ns), because the spine
+  now sits at the partitions' mean and the partition's own spread (0.419 ns with the macros' BIST clock pins)
+  sets the range. Its worst setup path at the slow corner has +0.071 ns.
+* The top's backend constraints bound the test bypass from `rst_n` into the partitions at 20 ns, as sign-off's
+  `shift` mode does; sign-off's own constraints are unchanged (runs/r25_views_spine.rst).
 * Sign-off's power reads each SRAM's enable pins as independent, where the RTL ties `A_MEN` to `A_REN` and
-  `B_MEN` to `B_WEN`. An estimate by this project puts the understatement at about 10.4 mW per partition
-  (runs/r17_power_changes.rst). The goals are judged on sign-off's figure.
+  `B_MEN` to `B_WEN`. doc/integration.rst (Power) gives the partition's power at each corner both as sign-off
+  reads it and with the tied enables, and a power plan should take the larger. The goals are judged on
+  sign-off's figure.
 * The kit's extra DRC rule decks (`extra_rules = false` over 10,000 cells), the density rules (no metal fill
   is drawn), and static IR drop from real supply pads are not judged by any run here.
-* The flat check reads the kit's newer standard-cell Liberty (0.1.4), the stricter of the two copies, and
-  sign-off the flow platform's copy (0.1.3). This is the project's decision; with it the flat check reads the
-  top's worst path (`ro_ready` into the readout engine) at +0.249 ns in release 1.2, where sign-off's worst path at
-  the top reads +0.198 ns (runs/r14_port_reference.rst for the comparison in release 1.1).
-* Mutant survivors of both levels, as listed for release 1.1 (runs/r13_top_mutants.rst, runs/r08_mutants.rst).
-  In this build sign-off's mutants check passes with survivors 29, 30, 97, 98, 105 and 110 in the partition
-  and 0, 9, 18, 106 and 109 at the top.
+* The flat check reads the kit's newer standard-cell Liberty (0.1.4) and sign-off the flow platform's copy
+  (0.1.3), as in release 1.2 (runs/r14_port_reference.rst).
+* Mutant survivors: partition 29, 30, 97, 98, 105, 110 and top 0, 9, 18, 106, 109, each identified and
+  proved or reasoned in runs/r23_mutant_survivors.rst. None shows a test missing from the bench for a behaviour
+  that the specification fixes: partition 30 and top 106 change only timing that the Latency bounds leave free.
+  The proof of partition 29 rests on drawing-rate facts argued from the specification, not proved at the top.
+* The top's sign-off and the flat check differ by more than 50 ps on 24 of 28 worst slacks through the
+  partition pins (runs/r27_closing_build.rst). Into the partitions sign-off is pessimistic by up to 4.07 ns on
+  setup, traced to the views' `rst_n` arc, which keeps the test bypass. Elsewhere sign-off reads 0.04 to
+  0.28 ns more slack than the flat check (0.135 ns at most on hold at the fast corner); the library copy and
+  the views' underated clock tree paths act there, and the share of each was not traced. The flat check
+  passes at every corner.
+* The metal-only method was tried on one net (runs/r26_metal_trial.rst); sign-off's timing, DRC and LVS were
+  not run on the trial layout.
 
-Release 1.1's targets and the figures of its closing build are kept in runs/r15_status_clear.rst, and those of
-release 1.0 in runs/r12_closing.rst. The sign-off figures of the last full runs of each level are recorded in
+Release 1.2's figures are kept in runs/r21_closing_build.rst, release 1.1's in runs/r15_status_clear.rst,
+and release 1.0's in runs/r12_closing.rst. The sign-off figures of the last full runs of each level are recorded in
 runs/signoff.csv.
 
 Hand-off views
@@ -108,7 +110,9 @@ run.
 |---|---|---|
 | GDS (the top's with the four partitions merged) | build/handoff/LEVEL.gds | `views` |
 | LEF abstract | build/handoff/LEVEL.lef | `views` |
-| Liberty, slow, typical and fast | build/handoff/LEVEL_{slow,typ,fast}.lib | `views` |
+| Liberty, slow, typical and fast (no driving cell on `clk`, on sign-off's extraction) | build/handoff/LEVEL_{slow,typ,fast}.lib | `views` |
+| clock sinks beside each view: earliest, latest and mean arrival from `clk` | build/handoff/LEVEL_{slow,typ,fast}.clock | `views` |
+| spare islands of both levels | build/handoff/spare_islands.rst (also doc/spare_islands.inc) | `views` |
 | routed netlist | build/handoff/LEVEL.v | `views` |
 | SPEF, each corner that sign-off extracts | build/handoff/LEVEL_{slow_1p08V_125C,typ_1p20V_25C,fast_1p32V_m40C}.spef | `views` |
 | constraint sources of each mode | build/handoff/constraints/LEVEL.{func,bist,shift,clock,ports}.sdc | `views` |
@@ -144,14 +148,15 @@ Commands
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: `make ci` (bench, coverage and mutants through `signoff`, partition flow to global placement, `signoff --early` on both levels, floorplan check and its bad inputs, the mode proofs) |
+| `bash .ci/run` | the test command: `make ci` (bench, coverage and mutants through `signoff`, partition flow to placement with its spare islands, `signoff --early` on both levels, floorplan check and its bad inputs, the mode proofs) |
 | `make` | builds both levels to GDS, through both ECO stages, and the hand-off views in build/handoff/ |
 | `make -j2 signoff` | everything `make` builds, `signoff` at both levels with `--record` (the partition's run beside the top's flow), the resolved SDCs, the project's own checks, the four-state check and the netlist bench |
-| `make checks` | the project's own post-layout checks on the routed levels: flat timing with clock insertion and skew, hold-buffer area, scan chains and scan shift, floorplan |
-| `make checks-bad-input` | runs each of those checks on its bad input in tests/cases and passes only if each fails for its stated reason (all seven did on the closing build) |
+| `make checks` | the project's own post-layout checks on the routed levels: flat timing with clock insertion, skew and the spine's share, the partition views' clock tree paths against an OpenSTA session, hold-buffer area, scan chains and scan shift, floorplan with the spare grid |
+| `make checks-bad-input` | runs each of those checks on its bad input in tests/cases and passes only if each fails for its stated reason (all nine did on the closing build) |
 | `make netlist-bench` | the bench's `bist`, `workload` and `status_clear` tests on the routed netlists of both levels together |
 | `make mutant-proofs` | the formal proofs of mutant survivors of both levels, each with a bad-input variant that must fail |
 | `make mode-proofs` | the formal proof behind the case analysis on the held BIST mode register in the top's constraints, with its bad-input variant |
+| `make boundary-compare` | the worst slack through the partition pins in the top's sign-off timing and in the flat check, side by side |
 | `make pictures` | the layout pictures in runs/pictures from the routed databases |
 | `make bench` | the testbench on the RTL through `signoff --only lock,design,bench` |
 | `make model` | the Murphi models of the bank pipeline and the readout messages (outside CI) |
@@ -160,4 +165,5 @@ Commands
 Stages run as `make LEVEL-STAGE` (synth, floorplan, place, cts, route, finish, extract, eco, eco2, abstract)
 at `FLOW_CORES` threads, 8 by default. Runs repeat exactly only at the same thread count. `build/` is expected
 to be a link to a folder under /var/cache on a development machine. A stage is redone only when the content of
-its inputs changes.
+its inputs changes, with paths taken relative to the checkout; `STAMP_LIST=1` lists the stages that would
+run and runs none.
