@@ -31,7 +31,7 @@ signoff` ran again in the same clone: every flow stage was kept by its stamps, a
 views and every check ran again to the end. It ended with `SIGNOFF PASS rast_channel: 29 passed` and
 `SIGNOFF PASS aflao_rast: 30 passed`, and `signoff run --release` passed on both levels. The release is
 therefore not the single uninterrupted run from an empty folder that was planned. CI (`.ci/run`, with the
-locked files in place and an empty HOME) passed at b242a08 with 8 of 8 steps. Later commits change records and
+locked files in place and an empty HOME) passed at b242a08 and again at ca64501 with 8 of 8 steps. Later commits change records and
 documents, and the boundary comparison's scripts (b885eb9), which were run on the closing build's outputs.
 
 | release | commit | what changed | rebuild |
