@@ -300,3 +300,91 @@ only once its full flag is set), BIST mode (no return, so the gates stay shut), 
 register output), back-pressure and back-to-back readouts. In the first round the old and new forms of the three units ran
 side by side in Icarus with random traffic and resets (300,000 to 400,000 cycles each), and in the second
 round the final readout buffer against the old one over 30 random runs; no output or slot word differed.
+
+
+Cases of the release 1.4 zoom_off change
+----------------------------------------
+
+Release 1.4 adds CONTROL bit 1, ``zoom_off``, to the routed release 1.3 partition in metal. The bit is held in
+the shadow, committed and active sets like ``enable``, and while it is set in the active set the zoom view
+takes no trigger. The cases below follow the bit through commits, readouts, mode changes and resets. Z8 and
+Z10 are limits of what the testbench can see, and every other case shows no fault. The four ``zoom_off`` tests
+run from their own reset behind one of the release 1.3 tests, because the bench is limited to twelve runs.
+
+.. list-table:: Cases of the zoom_off change
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Case
+     - Severity
+     - Outcome
+     - Covered by
+   * - Z1
+     - A COMMIT sets ``zoom_off`` while zoom sweeps run in the channel, with triggers every 512 samples.
+     - none
+     - ``commit_pending`` refuses triggers in both views, and the running sweeps end with the old active set.
+       The bit reaches the active set after the drain, so no zoom sweep is cut short. The next readout carries
+       the zoom hits drawn before the switch, and the one after it carries 0.
+     - ``test=settings,zoom_off_commit`` (channels 1 and 2)
+   * - Z2
+     - A COMMIT sets ``zoom_off`` while a zoom start is queued 2,000 samples ahead of its trigger.
+     - none
+     - The switch waits for the queued sweep, which is drawn whole with the old set. A CONTROL write of 1 while
+       the COMMIT waits stays in the shadow set, so the next trigger is taken by the main view alone.
+     - ``test=settings,zoom_off_commit`` (channel 3)
+   * - Z3
+     - A COMMIT clears ``zoom_off`` while the main view draws.
+     - none
+     - The main view drains as for any COMMIT, and the zoom view takes the first trigger after the switch.
+     - ``test=settings,zoom_off_commit``
+   * - Z4
+     - A readout holds the channels while ``zoom_off`` is set, and a COMMIT sets the bit in a held channel.
+     - none
+     - A refused zoom trigger leaves the zoom view idle, so ``idle_held`` and the first beat depend on the main
+       view alone. The held COMMIT switches at the drain as before, and the readout after it carries no zoom
+       hits for that channel.
+     - ``test=arming,zoom_off_sustained`` (readouts during drawing with the bit set in two channels),
+       ``test=settings,zoom_off_commit`` (channel 0)
+   * - Z5
+     - The bit is set and the block is reset into BIST mode while drawing.
+     - none
+     - The reset clears all three ``zoom_off`` registers. BIST mode takes no register write and no trigger, so
+       the bit has no effect there, and the BIST path has no new logic.
+     - ``test=reset,zoom_off_reset``, ``test=bist``
+   * - Z6
+     - A reset arrives during a readout, with the bit set in every channel and a CONTROL write in flight.
+     - none
+     - The packet is dropped and the three sets return to their reset values, so nothing of the old bit
+       remains after reset.
+     - ``test=reset,zoom_off_reset``
+   * - Z7
+     - A write and a COMMIT are offered in the first cycle after reset ends, setting the bit in two channels and
+       clearing it in two, with a trigger in the same cycle.
+     - none
+     - The packets wait for ``cmd_ready`` at the end of the clear. The trigger is refused because drawing is
+       off, and the sets then take the written values.
+     - ``test=reset,zoom_off_reset``
+   * - Z8
+     - The reset value of ``zoom_off`` cannot be seen on its own. ``enable`` shares CONTROL and is also 0 after
+       reset, and any write that sets ``enable`` also writes ``zoom_off``.
+     - minor
+     - Not changed. A lost reset on any of the three registers changes no output, so no bench case can catch
+       it.
+     - none
+   * - Z9
+     - CONTROL is written as ``0xFFFF_FFFF``, ``0xFFFF_FFFD``, 2 and 3.
+     - none
+     - Bits above 1 are ignored. Only ``0xFFFF_FFFD`` leaves the zoom view drawing, and only 2 disables both
+       views.
+     - ``test=merge,zoom_off_control``
+   * - Z10
+     - ``zoom_off`` taken from ``committed_zoom_off`` instead of ``active_zoom_off`` gives the same outputs.
+       The two differ only while ``commit_pending`` is set, and then neither view takes a trigger.
+     - minor
+     - Not changed. The active register keeps the bit in step with the rest of the active set, as the
+       specification describes it.
+     - none
+
+The twelve release 1.3 runs, with the release 1.3 testbench and model, also pass on the release 1.4 RTL. None
+of them sets CONTROL bit 1.

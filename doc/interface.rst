@@ -253,6 +253,11 @@ in the specification, section Configuration sets.
      - ``[0]`` enable
      - 0
      - drawing enable
+   * -
+     -
+     - ``[1]`` zoom_off
+     - 0
+     - the zoom view takes no trigger (from release 1.4)
    * - 1
      - MAIN_RATIO
      - ``[31:0]`` U16.16
@@ -609,3 +614,6 @@ Release notes
 Release 1.0 has no CLEAR packet. It refuses opcode 4 like opcodes 0 and 5 to 15, so a header-only packet with
 opcode 4 is dropped and sets ``stat_cmd_error``, which then falls only at reset. Release 1.1 added CLEAR as a
 change to the routed release 1.0 top. From release 1.2 on it is part of the RTL.
+
+Release 1.4 adds CONTROL bit 1, ``zoom_off``, as a metal-only change to the routed release 1.3 partition.
+Releases up to 1.3 ignore the bit. A host that writes CONTROL = 1 sees the same behaviour in every release.

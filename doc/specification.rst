@@ -144,6 +144,13 @@ COMMIT. A second COMMIT before the first has completed reloads the committed set
 active set then switches once, to the later values. After reset all three sets hold the reset values of the
 register map, so drawing is disabled and both ratios are 2.0.
 
+CONTROL holds two bits, ``enable`` and, from release 1.4, ``zoom_off``. Both are written together by a write to
+address 0 and move through the three sets together. The three ``zoom_off`` registers (``shadow_zoom_off``,
+``committed_zoom_off`` and ``active_zoom_off``) sit beside the settings structure of ``channel_config``
+rather than inside it, because they were added in metal to the release 1.3 partition, whose register names and
+bit indices must stay as they are. They share the gated clocks of the CONTROL shadow register, the committed
+set and the active set.
+
 Because the switch waits until both views are idle, one active set serves two views that accept triggers
 independently, and no sweep is ever drawn with a mix of old and new settings.
 
@@ -175,6 +182,7 @@ Each view keeps, besides its running sweep, a queue of up to four pending starts
 ``E`` of its newest sweep (running or queued). A trigger is accepted by a view when all of these hold:
 
 * the active CONTROL enable is 1
+* for the zoom view, the active CONTROL ``zoom_off`` is 0
 * the partition is not in BIST mode
 * ``commit_pending`` is 0
 * the view is not held for a readout (see Readout)
@@ -185,6 +193,14 @@ The two views decide independently. A queued start begins when its position arri
 before ``last_end``, the sweeps of one view never overlap. A trigger is checked against the queue after every
 queued start at a position before the trigger's own sample has begun. A start at the same position as the
 trigger, or later, still counts as queued.
+
+``zoom_off`` is meant for a display that hides the zoom window. Such a display needs no zoom plane, and its
+readout must not carry stale zoom hits. The main view is not affected. Because the bit reaches the active set
+only after both views have drained, no zoom sweep is cut short when it is set. The readout is unchanged, so the
+zoom beats of such a channel carry what the zoom plane holds. The first readout after the switch carries the
+zoom hits that no earlier readout took, and every later readout carries 0. A refused zoom trigger does not make
+the zoom view busy, so it delays neither the drain of a COMMIT nor the first beat of a readout. A host that
+writes CONTROL = 1 draws both views as in release 1.3.
 
 Delay bound for full rate
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1226,4 +1242,7 @@ is recorded with that reason in the run records.
 Release 1.1 added the CLEAR packet to the command decoder as a functional ECO on the routed release 1.0 top.
 Release 1.2 is a full rebuild of both levels, and its RTL holds the CLEAR packet in rtl/command_decoder.sv.
 Releases 1.0 and 1.1 are rebuilt from their own commits (README).
+
+Release 1.4 adds CONTROL bit 1 (``zoom_off``) to ``channel_config`` and ``window_control`` as a metal-only ECO
+on the routed release 1.3 partition. The partition's ports and the top's RTL are unchanged.
 
