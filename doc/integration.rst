@@ -200,6 +200,45 @@ The partition's budgets assume the mean arrival at its own sinks. Measured from 
      - 0.844 to 0.844 ns
 
 
+Margin on partition arcs
+------------------------
+
+The top's sign-off times each ``rast_channel`` copy by its Liberty view. The views are written without the 5%
+on-chip-variation derates, and the timer leaves a view's setup and hold arcs as written, so on paths into a
+partition its own clock tree and its data path from the pin to the register are timed underated. The views'
+clock-to-output arcs are cell delays and take the top's derates. A timing run that reads the partition views
+must add the margins below to every setup and hold check on an arc through a partition pin.
+
+.. list-table:: Margin on partition arcs
+   :header-rows: 1
+
+   * - Corner
+     - Setup
+     - Hold
+   * - slow
+     - 0.30 ns
+     - 0.30 ns
+   * - typical
+     - 0.20 ns
+     - 0.20 ns
+   * - fast
+     - 0.15 ns
+     - 0.15 ns
+
+Each margin covers the largest amount by which the top's sign-off read more slack than the flat timing check on
+a partition pin group, in the closing build of release 1.3 at commit b242a08 (runs/r28_boundary_split.rst). At
+the slow corner these are 0.280 ns on hold into the partitions and 0.222 ns on setup out of them, and the setup
+margin also covers the derates left out of the setup arcs into the partitions, estimated at 0.25 ns. The margins
+include the difference between the two standard-cell Liberty copies (up to 0.201 ns on setup and 0.072 ns on
+hold at the slow corner), because sign-off reads the flow platform's copy and the flat check the kit's.
+
+The views cannot carry the derate themselves, because ``write_timing_model`` has no option to keep it and a
+written check arc does not keep its clock and data parts apart. Two checks are not in the views at all and are
+timed by the flat check only. The release of ``rst_n`` into each partition's reset synchronizer has no hold arc
+in the view (+0.688 ns at the fast corner, flat), and in ``shift`` the 20 ns bound on ``rst_n`` ignores clock
+latency, which the view's arc cannot leave out (+11.657 ns at the slow corner, flat).
+
+
 Reset and mode sequencing
 -------------------------
 

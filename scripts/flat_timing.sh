@@ -1,8 +1,9 @@
 #!/usr/bin/env bash
-# usage: scripts/flat_timing.sh [MODE...]
+# usage: [FLAT_STDCELL_LIBERTY=DIR] scripts/flat_timing.sh [MODE...]
 # Runs one sta session per mode and corner (FLAT_CORNERS, default "slow fast") and
 # collects the summary lines in build/flat_timing/summary.txt. Inputs and limits
-# are taken from the FLAT_* variables that scripts/flat_timing.tcl reads.
+# are taken from the FLAT_* variables that scripts/flat_timing.tcl reads, among them
+# FLAT_STDCELL_LIBERTY, a folder of standard-cell Liberty files in place of the kit's.
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)

@@ -49,13 +49,16 @@ proc stop {reason} {
 
 # libraries by corner
 # The SRAM has no -40 C view, so its -55 C view stands in at the fast corner.
+# FLAT_STDCELL_LIBERTY names another folder of standard-cell Liberty files, such as the
+# flow platform's copy that sign-off reads. The SRAM views always come from the kit.
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set stdcell [setting FLAT_STDCELL_LIBERTY $kit/sg13g2_stdcell/lib]
 set libraries [dict create \
-  slow [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  slow [list $stdcell/sg13g2_stdcell_slow_1p08V_125C.lib \
           $kit/sg13g2_sram/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_slow_1p08V_125C.lib] \
-  typ [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  typ [list $stdcell/sg13g2_stdcell_typ_1p20V_25C.lib \
           $kit/sg13g2_sram/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_typ_1p20V_25C.lib] \
-  fast [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  fast [list $stdcell/sg13g2_stdcell_fast_1p32V_m40C.lib \
           $kit/sg13g2_sram/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_fast_1p32V_m55C.lib]]
 if {![dict exists $libraries $corner]} {
   stop unknown_corner
