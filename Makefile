@@ -13,6 +13,7 @@ all: views
 include flow/flow.mk
 include flow/checks.mk
 include flow/power.mk
+include flow/zoom_off.mk
 
 # bench, coverage and mutants on the RTL
 .PHONY: bench
@@ -24,10 +25,12 @@ bench:
 mutants:
 	signoff run signoff/aflao_rast.toml --only mutants -j $(JOBS) --out build/mutants/aflao_rast
 
-# the bist, workload and status_clear tests on the whole design's routed netlists (top and partition)
+# the bist, workload and status_clear tests and the zoom_off tests of the patched bench on the
+# released routed netlists (top and partition)
 .PHONY: netlist-bench
-netlist-bench:
-	scripts/netlist_bench.sh bist workload status_clear
+netlist-bench: zoom_off-sources
+	NETLIST_BENCH_TOP=$(RELEASE_aflao_rast)/6_final.v NETLIST_BENCH_CHANNEL=$(RELEASE_rast_channel)/6_final.v \
+	  NETLIST_BENCH_SOURCES=$(ZOOM_OFF_SOURCES) scripts/netlist_bench.sh bist workload status_clear $(ZOOM_OFF_TESTS)
 
 # formal proofs of mutant survivors of both levels; each bad-input variant must fail
 .PHONY: mutant-proofs
@@ -72,11 +75,12 @@ ci-early-top:
 ci-floorplan-channel: check-floorplan-rast_channel
 
 # hand-off views
-# Each level's views come from its hand-off variant: GDS (the top's with the four
-# partitions merged), LEF abstract, Liberty at three corners, routed netlist, SPEF of
-# every corner that sign-off extracts, the constraint sources of each mode, and the pin
-# order. The resolved SDC of each mode comes from the sign-off run (handoff-sdc). The
-# macro, BIST and scan map is generated from both routed netlists and their chains.
+# Each level's views come from the released layout, the zoom_off variant of release 1.4:
+# GDS (the top's with the four partitions merged), LEF abstract, Liberty at three corners,
+# routed netlist, SPEF of every corner that sign-off extracts, the constraint sources of each
+# mode, and the pin order. The resolved SDC of each mode comes from the sign-off run
+# (handoff-sdc). The macro, BIST and scan map is generated from both routed netlists and
+# their chains.
 handoff_results = build/$(1)/results/ihp-sg13g2/$(1)/$($(1)_HANDOFF)
 handoff_corners = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
@@ -92,16 +96,16 @@ $(eval $(call level_handoff_extract,rast_channel))
 $(eval $(call level_handoff_extract,aflao_rast))
 
 .PHONY: views
-views: rast_channel-abstract aflao_rast-abstract
+views: rast_channel-zoom_off_abstract aflao_rast-zoom_off_abstract
 	mkdir -p $(HANDOFF)
 	for level in $(LEVELS); do \
-	  results=build/$$level/results/ihp-sg13g2/$$level/$$(if [ $$level = rast_channel ]; then \
-	    echo $(rast_channel_HANDOFF); else echo $(aflao_rast_HANDOFF); fi); \
+	  results=$$(if [ $$level = rast_channel ]; then echo $(RELEASE_rast_channel); else echo $(RELEASE_aflao_rast); fi); \
+	  extraction=$$(if [ $$level = rast_channel ]; then echo $(RELEASE_EXTRACT_rast_channel); else echo $(RELEASE_EXTRACT_aflao_rast); fi); \
 	  for view in gds v; do cp $$results/6_final.$$view $(HANDOFF)/$$level.$$view || exit 1; done; \
 	  cp $$results/$$level.lef $$results/$${level}_slow.lib $$results/$${level}_typ.lib $$results/$${level}_fast.lib \
 	    $$results/$${level}_slow.clock $$results/$${level}_typ.clock $$results/$${level}_fast.clock $(HANDOFF)/ || exit 1; \
 	  for corner in $(handoff_corners); do \
-	    cp build/signoff/$${level}_extract_handoff/parasitics/$$corner.spef $(HANDOFF)/$${level}_$$corner.spef || exit 1; \
+	    cp $$extraction/parasitics/$$corner.spef $(HANDOFF)/$${level}_$$corner.spef || exit 1; \
 	  done; \
 	  mkdir -p $(HANDOFF)/constraints; \
 	  cp constraints/$$level.clock.sdc constraints/$$level.ports.sdc $(HANDOFF)/constraints/ || exit 1; \
@@ -110,14 +114,14 @@ views: rast_channel-abstract aflao_rast-abstract
 	    openroad -no_init -no_splash -threads 2 -exit scripts/pin_order.tcl >build/handoff_pins_$$level.log 2>&1 || exit 1; \
 	done
 	SCAN_REPORTS=$(CURDIR)/build/handoff_scan \
-	  SCAN_PARTITION_DB=$(call handoff_results,rast_channel)/6_final.odb SCAN_TOP_DB=$(call handoff_results,aflao_rast)/6_final.odb \
+	  SCAN_PARTITION_DB=$(RELEASE_rast_channel)/6_final.odb SCAN_TOP_DB=$(RELEASE_aflao_rast)/6_final.odb \
 	  scripts/scan_report.sh >build/handoff_scan.log 2>&1
-	python3 scripts/macro_map.py --partition-netlist $(call handoff_results,rast_channel)/6_final.v \
-	  --top-netlist $(call handoff_results,aflao_rast)/6_final.v --scan-reports build/handoff_scan \
+	python3 scripts/macro_map.py --partition-netlist $(RELEASE_rast_channel)/6_final.v \
+	  --top-netlist $(RELEASE_aflao_rast)/6_final.v --scan-reports build/handoff_scan \
 	  --out $(HANDOFF)/macro_map.rst
 	cmp -s $(HANDOFF)/macro_map.rst doc/macro_map.inc || \
 	  echo "views: doc/macro_map.inc differs from the map of this build; copy $(HANDOFF)/macro_map.rst there"
-	SPARE_PARTITION_DB=$(call handoff_results,rast_channel)/6_final.odb SPARE_TOP_DB=$(call handoff_results,aflao_rast)/6_final.odb \
+	SPARE_PARTITION_DB=$(RELEASE_rast_channel)/6_final.odb SPARE_TOP_DB=$(RELEASE_aflao_rast)/6_final.odb \
 	  SPARE_OUT=$(HANDOFF)/spare_islands.rst openroad -no_init -no_splash -exit scripts/spare_map.tcl
 	cmp -s $(HANDOFF)/spare_islands.rst doc/spare_islands.inc || \
 	  echo "views: doc/spare_islands.inc differs from the islands of this build; copy $(HANDOFF)/spare_islands.rst there"
@@ -127,12 +131,12 @@ views: rast_channel-abstract aflao_rast-abstract
 pictures:
 	mkdir -p build/pictures
 	for level in $(LEVELS); do \
-	  variant=$$(if [ $$level = rast_channel ]; then echo $(rast_channel_HANDOFF); else echo $(aflao_rast_HANDOFF); fi); \
-	  PICTURE_DB=build/$$level/results/ihp-sg13g2/$$level/$$variant/6_final.odb PICTURE_BOXES=build/pictures/$$level.boxes \
+	  results=$$(if [ $$level = rast_channel ]; then echo $(RELEASE_rast_channel); else echo $(RELEASE_aflao_rast); fi); \
+	  PICTURE_DB=$$results/6_final.odb PICTURE_BOXES=build/pictures/$$level.boxes \
 	    openroad -no_init -no_splash -exit scripts/layout_boxes.tcl >build/pictures/$$level.log 2>&1 || exit 1; \
 	  $${PYTHON_EXE:-python3} scripts/layout_picture.py build/pictures/$$level.boxes runs/pictures/$${level}_routed.png || exit 1; \
 	done
-	PICTURE_DB=$(call handoff_results,aflao_rast)/6_final.odb PICTURE_PARTITION_DB=$(call handoff_results,rast_channel)/6_final.odb \
+	PICTURE_DB=$(RELEASE_aflao_rast)/6_final.odb PICTURE_PARTITION_DB=$(RELEASE_rast_channel)/6_final.odb \
 	  PICTURE_BOXES=build/pictures/merged.boxes openroad -no_init -no_splash -exit scripts/layout_boxes.tcl >build/pictures/merged.log 2>&1
 	$${PYTHON_EXE:-python3} scripts/layout_picture.py build/pictures/merged.boxes runs/pictures/aflao_rast_merged.png
 
@@ -150,14 +154,17 @@ signoff-rast_channel: rast_channel-abstract
 signoff-aflao_rast: aflao_rast-abstract signoff-rast_channel
 	signoff run signoff/aflao_rast.toml -j $(SIGNOFF_JOBS) --record
 
+# Release 1.3 is signed off first, then the release 1.4 ECO on its layout, whose views and
+# netlists the project's checks read.
 .PHONY: signoff
-signoff: views signoff-rast_channel strict-antenna-rast_channel signoff-aflao_rast strict-antenna-aflao_rast
+signoff: views signoff-rast_channel signoff-aflao_rast signoff-rast_channel_zoom_off signoff-aflao_rast_zoom_off \
+    strict-antenna-rast_channel strict-antenna-aflao_rast
 	$(MAKE) --no-print-directory handoff-sdc
 	$(MAKE) --no-print-directory checks
 	$(MAKE) --no-print-directory boundary-compare
 	$(MAKE) --no-print-directory mode-proofs
-	scripts/four_state.sh
-	scripts/netlist_bench.sh bist workload status_clear
+	scripts/four_state.sh --patch eco/zoom_off/rtl.patch
+	$(MAKE) --no-print-directory netlist-bench
 	$(MAKE) --no-print-directory power-breakdown power-corners
 
 # the kit's antenna deck without credit for diodes joined only through a higher metal, on
@@ -167,11 +174,11 @@ signoff: views signoff-rast_channel strict-antenna-rast_channel signoff-aflao_ra
 .PHONY: strict-antenna strict-antenna-rast_channel strict-antenna-aflao_rast
 strict-antenna: strict-antenna-rast_channel strict-antenna-aflao_rast
 
-strict-antenna-rast_channel: rast_channel-abstract
-	scripts/strict_antenna.sh $(call handoff_results,rast_channel)/6_final.gds rast_channel build/strict_antenna
+strict-antenna-rast_channel: rast_channel-zoom_off_abstract
+	scripts/strict_antenna.sh $(RELEASE_rast_channel)/6_final.gds rast_channel build/strict_antenna
 
-strict-antenna-aflao_rast: aflao_rast-abstract
-	scripts/strict_antenna.sh $(call handoff_results,aflao_rast)/6_final.gds aflao_rast build/strict_antenna
+strict-antenna-aflao_rast: aflao_rast-zoom_off
+	scripts/strict_antenna.sh $(RELEASE_aflao_rast)/6_final.gds aflao_rast build/strict_antenna
 
 # The mode SDCs place the port budgets at the mean clock arrival through the sign-off
 # command's at_mean_arrival, so the hand-off takes each mode's constraints as the sign-off
@@ -180,7 +187,7 @@ strict-antenna-aflao_rast: aflao_rast-abstract
 handoff-sdc:
 	for level in $(LEVELS); do \
 	  for mode in func bist shift; do \
-	    cp build/signoff/$$level/timing/$$mode/slow_1p08V_125C/effective.sdc $(HANDOFF)/$$level.$$mode.sdc || exit 1; \
+	    cp build/signoff/$${level}_zoom_off/timing/$$mode/slow_1p08V_125C/effective.sdc $(HANDOFF)/$$level.$$mode.sdc || exit 1; \
 	  done; \
 	done
 
@@ -193,8 +200,8 @@ clean:
 four-state-bad-input:
 	! scripts/four_state.sh --patch tests/cases/four_state_lost_reset.patch
 
-# the floorplan check must fail on a configuration at 60% utilization, on a database with bank 2 turned
-# and on one with a spare island removed, there on the spare reach
+# the floorplan check must fail on a configuration at 60% utilization, on a database with bank 2 turned,
+# on one with a spare island removed and on one whose spare flop is taken, the last two on the spare reach
 .PHONY: ci-floorplan-bad-input
 ci-floorplan-bad-input: rast_channel-place
 	! timeout 900 $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -210,3 +217,8 @@ ci-floorplan-bad-input: rast_channel-place
 	  DESIGN_CONFIG=$(CURDIR)/flow/rast_channel/config.mk WORK_HOME=$(CURDIR)/build/rast_channel \
 	  $(FLOW_ARGUMENTS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_spare_removed
 	grep -q '^FAIL  spare reach' build/rast_channel/logs/ihp-sg13g2/rast_channel/base/check_floorplan_spare_removed.log
+	openroad -no_init -exit tests/cases/floorplan_spare_flop_taken.tcl
+	! CHECK_ODB=$(CURDIR)/build/flow_scratch/spare_flop_taken.odb timeout 900 $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=$(CURDIR)/flow/rast_channel/config.mk WORK_HOME=$(CURDIR)/build/rast_channel \
+	  $(FLOW_ARGUMENTS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_spare_taken
+	grep -q '^FAIL  spare reach' build/rast_channel/logs/ihp-sg13g2/rast_channel/base/check_floorplan_spare_taken.log

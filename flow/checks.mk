@@ -1,10 +1,10 @@
 # post-layout checks of both levels
-# The inputs default to the routed hand-off. Each can be given on the command line,
+# The inputs default to the released layout (flow/zoom_off.mk). Each can be given on the command line,
 # for example CHECKS_PARTITION_DB=... for another layout of the partition.
 
 # routed levels
-CHECKS_PARTITION_RESULTS ?= build/rast_channel/results/ihp-sg13g2/rast_channel/eco2
-CHECKS_TOP_RESULTS ?= build/aflao_rast/results/ihp-sg13g2/aflao_rast/eco2
+CHECKS_PARTITION_RESULTS ?= $(RELEASE_rast_channel)
+CHECKS_TOP_RESULTS ?= $(RELEASE_aflao_rast)
 CHECKS_PARTITION_DB ?= $(CHECKS_PARTITION_RESULTS)/6_final.odb
 CHECKS_TOP_DB ?= $(CHECKS_TOP_RESULTS)/6_final.odb
 CHECKS_PARTITION_NETLIST ?= $(CHECKS_PARTITION_RESULTS)/6_final.v
@@ -13,14 +13,14 @@ CHECKS_TOP_NETLIST ?= $(CHECKS_TOP_RESULTS)/6_final.v
 # Flat timing reads the sign-off run's exports, because the flow's 6_final.v leaves
 # out the antenna diodes that the extracted nets still reach.
 CHECKS_SIGNOFF ?= build/signoff
-CHECKS_FLAT_PARTITION_NETLIST ?= $(CHECKS_SIGNOFF)/rast_channel/layout/final.v
-CHECKS_FLAT_PARTITION_PARASITICS ?= $(CHECKS_SIGNOFF)/rast_channel/parasitics
-CHECKS_FLAT_TOP_NETLIST ?= $(CHECKS_SIGNOFF)/aflao_rast/layout/final.v
-CHECKS_FLAT_TOP_PARASITICS ?= $(CHECKS_SIGNOFF)/aflao_rast/parasitics
+CHECKS_FLAT_PARTITION_NETLIST ?= $(CHECKS_SIGNOFF)/$(RELEASE_SIGNOFF_rast_channel)/layout/final.v
+CHECKS_FLAT_PARTITION_PARASITICS ?= $(CHECKS_SIGNOFF)/$(RELEASE_SIGNOFF_rast_channel)/parasitics
+CHECKS_FLAT_TOP_NETLIST ?= $(CHECKS_SIGNOFF)/$(RELEASE_SIGNOFF_aflao_rast)/layout/final.v
+CHECKS_FLAT_TOP_PARASITICS ?= $(CHECKS_SIGNOFF)/$(RELEASE_SIGNOFF_aflao_rast)/parasitics
 
 # the partition's hand-off views and sign-off's extraction of the same layout
-CHECKS_VIEW_DIR ?= build/rast_channel/results/ihp-sg13g2/rast_channel/$(rast_channel_HANDOFF)
-CHECKS_VIEW_EXTRACTION ?= build/signoff/rast_channel_extract_handoff
+CHECKS_VIEW_DIR ?= $(RELEASE_rast_channel)
+CHECKS_VIEW_EXTRACTION ?= $(RELEASE_EXTRACT_rast_channel)
 
 CHECKS_OUT ?= build/checks
 CHECKS_BAD_OUT ?= build/checks_bad
@@ -150,7 +150,7 @@ boundary-compare:
 	mkdir -p $(BOUNDARY_OUT)
 	for run in func:slow_1p08V_125C func:typ_1p20V_25C func:fast_1p32V_m40C bist:slow_1p08V_125C bist:fast_1p32V_m40C \
 	    shift:slow_1p08V_125C shift:fast_1p32V_m40C; do \
-	  BOUNDARY_RUN=$(CHECKS_SIGNOFF)/aflao_rast BOUNDARY_MODE=$${run%%:*} BOUNDARY_CORNER=$${run##*:} \
+	  BOUNDARY_RUN=$(CHECKS_SIGNOFF)/$(RELEASE_SIGNOFF_aflao_rast) BOUNDARY_MODE=$${run%%:*} BOUNDARY_CORNER=$${run##*:} \
 	    BOUNDARY_OUT=$(BOUNDARY_OUT)/$${run%%:*}.$${run##*:}.txt \
 	    openroad -no_init -no_splash -threads 4 -exit scripts/boundary_signoff.tcl >$(BOUNDARY_OUT)/$${run%%:*}.$${run##*:}.log 2>&1 || \
 	    { tail -5 $(BOUNDARY_OUT)/$${run%%:*}.$${run##*:}.log; exit 1; }; \

@@ -32,7 +32,9 @@ Method
 ------
 
 scripts/metal_eco_trial.sh drives three steps through the flow's make, with the start database, net, load,
-island and output folder in environment variables. scripts/metal_eco_trial.tcl holds the steps.
+island and output folder in environment variables. scripts/metal_eco_trial.tcl holds the steps. Both scripts
+were removed in release 1.4, whose ``zoom_off`` stage uses the same method as flow scripts
+(flow/common/metal_eco.tcl and flow/rast_channel/zoom_off*.tcl); they stand at commit 0b08b12.
 
 1. A scratch OpenROAD run reads the LEFs and the start DEF, makes the connections and writes a patched DEF
    whose five changed nets have no wires. Every other net is then made special, with its wires, vias and the

@@ -192,13 +192,27 @@ proc source_of {net} {
   return ""
 }
 
+# A spare taken by a metal fix drives its output, and counts as a cell of the design. Ties
+# always drive their island's tie nets.
+proc spare_is_free {inst} {
+  if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
+    return 1
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # Follows each scan_in port through SCD and Q to its scan_out port.
 proc check_scan {max_length} {
   global block
   set scan_flops {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[string match spare_* [$inst getName]]} continue
+    if {[string match spare_* [$inst getName]] && [spare_is_free $inst]} continue
     if {[$master findMTerm SCD] ne "NULL" && [$master findMTerm SCE] ne "NULL"} {
       dict set scan_flops [$inst getName] 0
     }
@@ -548,6 +562,7 @@ proc check_spares {} {
     if {$island eq ""} continue
     dict lappend islands $island $inst
   }
+  set taken 0
   set full {}
   set short {}
   set loose 0
@@ -558,7 +573,11 @@ proc check_spares {} {
     set x2 -1e18
     set y2 -1e18
     foreach inst $cells {
-      dict incr counts [[$inst getMaster] getName]
+      if {[spare_is_free $inst]} {
+        dict incr counts [[$inst getMaster] getName]
+      } else {
+        incr taken
+      }
       if {[$inst getPlacementStatus] ne "FIRM"} {
         incr loose
       }
@@ -582,7 +601,7 @@ proc check_spares {} {
   }
   set kinds [llength [dict keys [dict create {*}$::spare_mix]]]
   item "spare islands" [expr {[llength $full] > 0}] \
-    "[dict size $islands] islands, [llength $full] with all $kinds kinds, incomplete: [expr {[llength $short] ? $short : {none}}]"
+    "[dict size $islands] islands, [llength $full] with all $kinds kinds free, $taken spare cells in use, incomplete: [expr {[llength $short] ? $short : {none}}]"
   item "spare placement" [expr {$loose == 0}] "$loose spare cells not fixed"
 
   set registers 0
@@ -590,7 +609,7 @@ proc check_spares {} {
   set worst_name none
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [spare_island_of [$inst getName]] ne ""} continue
+    if {[$master isBlock] || ([spare_island_of [$inst getName]] ne "" && [spare_is_free $inst])} continue
     if {[$master findMTerm CLK] eq "NULL" || [$master findMTerm Q] eq "NULL"} continue
     incr registers
     set box [$inst getBBox]

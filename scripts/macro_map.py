@@ -341,9 +341,9 @@ def main():
             words = line.split()
             if len(words) == 2 and words[0].isdigit():
                 chain_of[plain(words[1])] = int(words[0])
-    # spare islands stay off the chains
+    # spare flops stay off the chains until a metal fix takes one, which then drives its Q
     scan_flops = {cell for cell, (master, pins) in partition.cells.items()
-                  if is_scan_flop(pins) and not cell.startswith("spare_")}
+                  if is_scan_flop(pins) and not (cell.startswith("spare_") and not pins.get("Q"))}
     if scan_flops != set(chain_of):
         missing = sorted(scan_flops - set(chain_of))
         extra = sorted(set(chain_of) - scan_flops)

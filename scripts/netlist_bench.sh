@@ -2,7 +2,8 @@
 # usage: scripts/netlist_bench.sh [TEST...]
 # The chip testbench on the routed netlists of both levels. NETLIST_BENCH_TOP,
 # NETLIST_BENCH_CHANNEL and NETLIST_BENCH_BUILD override the netlists (each level's 6_final.v
-# of its last ECO round) and the build folder.
+# of its last ECO round) and the build folder, and NETLIST_BENCH_SOURCES the folder that holds
+# the bench's tb/ and model/.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -12,6 +13,7 @@ results() { echo "build/$1/results/ihp-sg13g2/$1/eco2/6_final.v"; }
 top=${NETLIST_BENCH_TOP:-$(results aflao_rast)}
 channel=${NETLIST_BENCH_CHANNEL:-$(results rast_channel)}
 build=${NETLIST_BENCH_BUILD:-build/netlist_bench/routed}
+sources=${NETLIST_BENCH_SOURCES:-.}
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
   tests=(bist workload)
@@ -48,8 +50,8 @@ verilator --binary --timing -j 4 --top-module aflao_rast_tb -Mdir "$build/obj" \
   --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
   --x-initial unique --x-assign unique -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
   "$build/cells.v" "$build/clock_gate.v" \
-  tb/sram_fault_pkg.sv model/rast_model_pkg.sv tb/rast_tb_pkg.sv tb/rm_ihpsg13_2p_1024x32_model.sv \
-  "$top" "$channel" tb/aflao_rast_tb.sv >"$build/verilator.log" 2>&1 || {
+  "$sources/tb/sram_fault_pkg.sv" "$sources/model/rast_model_pkg.sv" "$sources/tb/rast_tb_pkg.sv" \
+  "$sources/tb/rm_ihpsg13_2p_1024x32_model.sv" "$top" "$channel" "$sources/tb/aflao_rast_tb.sv" >"$build/verilator.log" 2>&1 || {
   tail -20 "$build/verilator.log"
   echo "NETLIST BENCH FAIL build"
   exit 1

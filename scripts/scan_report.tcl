@@ -144,6 +144,16 @@ proc source_port {net} {
   return ""
 }
 
+# A spare taken by a metal fix drives its output, and counts as a cell of the design.
+proc spare_is_free {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # flops
 set scan_flops {}
 set plain_flops {}
@@ -151,8 +161,8 @@ set partition_insts {}
 set spare_flops 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[string match spare_* [$inst getName]]} {
-    # spare islands stay off the chains
+  if {[string match spare_* [$inst getName]] && [spare_is_free $inst]} {
+    # free spares stay off the chains
     if {[is_scan_flop $master]} {
       incr spare_flops
     }
@@ -375,7 +385,7 @@ puts $report "longest $longest, shortest $shortest, floor [format %.1f $floor], 
 if {[llength $partition_insts] == 0} {
   puts $report "balance covers $level only; the top's run covers both levels"
 }
-puts $report "spare flops, off the chains: $spare_flops"
+puts $report "free spare flops, off the chains: $spare_flops"
 foreach failure $failures {
   puts $report "FAIL $failure"
 }
