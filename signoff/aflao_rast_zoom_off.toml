@@ -60,9 +60,11 @@ from = ["rst_n"]
 modes = ["shift"]
 reason = "in scan shift test_mode bypasses the synchronizers, so rst_n drives the registers directly"
 
-# Every cell, connection, wire and via of the top is that of the release 1.3 hand-off.
+# Every cell, connection, wire and via of the top is that of the release 1.3 hand-off. The
+# comparison starts from that hand-off's DEF, because its database is a byte copy of the final
+# layout and the command refuses a start that is the final layout itself.
 [frozen]
-start = "build/aflao_rast/results/ihp-sg13g2/aflao_rast/eco2/6_final.odb"
+start = "build/aflao_rast/results/ihp-sg13g2/aflao_rast/eco2/6_final.def"
 keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "the top's layout is unchanged by CONTROL zoom_off, which lies inside the partition"
