@@ -511,9 +511,37 @@ Both levels carry islands of spare cells for metal-only fixes. Every island hold
 through the island's own tie cells (nets ``spare_N_tieK``) and every output is open. The cells are named
 ``spare_N_KIND_I`` and placed fixed. The flop is held in reset with its clock tied, and is on no scan chain.
 
-Every register of each level lies within 150 um (Manhattan) of an island. A fix takes the spares of the
-island nearest its registers, lifts the inputs that it needs off the tie nets, and is routed on the metal
-layers alone. The islands of a partition lie at the same place in each of the four copies, turned with the
-copy as the pin order table gives.
+Every register of each level lies within 150 um (Manhattan) of an island with the whole mix. A fix takes the
+nearest spares from an island that is already opened or whose loss keeps that reach, lifts the inputs that it
+needs off the tie nets, and is routed on the metal layers alone. Because each island holds one flop, only 12
+of the partition's 58 islands could each be spent without a register falling out of reach on the release 1.3
+layout. The islands of a partition lie at the same place in each of the four copies, turned with the copy as
+the pin order table gives.
+
+Release 1.4 adds CONTROL ``zoom_off`` to the partition in metal alone, and its cells must not be counted as free
+by a later fix. It uses the five spares below in every copy. The top's spares are all free.
+
+.. list-table:: Spares used by release 1.4 in ``rast_channel``
+   :header-rows: 1
+
+   * - Island
+     - Cell
+     - Use
+   * - 54
+     - ``spare_54_sdfrbpq_1_0``
+     - CONTROL ``zoom_off``, shadow set
+   * - 53
+     - ``spare_53_sdfrbpq_1_0``
+     - CONTROL ``zoom_off``, committed set
+   * - 49
+     - ``spare_49_sdfrbpq_1_0``
+     - CONTROL ``zoom_off``, active set
+   * - 49
+     - ``spare_49_nor2_1_0``, ``spare_49_inv_1_0``
+     - the zoom view's trigger term held off while ``zoom_off`` is 1
+
+After the change, islands 49, 53 and 54 lack the whole mix, and every register still lies within 150 um of one
+of the other 55. The three new flops are on the partition's scan chains, which are now 471 to 474 flops long.
+The table below is generated from the released databases and lists the cells in use.
 
 .. include:: spare_islands.inc

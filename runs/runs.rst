@@ -525,3 +525,37 @@ before the clock tree. Area is standard-cell area without macros. A dash means t
      - clean
      - 263,614
      - r27_closing_build
+   * - boundary differences split by cause, flat check on both Liberty copies
+     - ``aflao_rast``
+     - b242a08
+     - flat check, 14 runs; margin on partition arcs 0.30 / 0.20 / 0.15 ns
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r28_boundary_split
+   * - zoom_off metal-only ECO, first version (nearest spares)
+     - ``rast_channel``
+     - 2622318 (development)
+     - routed, 24 nets; ``frozen``, ``equiv``, ``routing`` passed; floorplan check failed on the spare reach
+       (257.6 um)
+     - -
+     - -
+     - -
+     - 0
+     - 0
+     - 587,385
+     - r29_zoom_off_eco
+   * - zoom_off metal-only ECO, third version (reach kept, fanout kept)
+     - ``rast_channel``
+     - 4370242 (development)
+     - sign-off: all but ``record`` passed; 22 nets rerouted, no cell added, moved or resized
+     - +0.207
+     - 0
+     - +0.064
+     - 0
+     - clean
+     - 587,385
+     - r29_zoom_off_eco
