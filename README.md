@@ -11,28 +11,21 @@ per bank, with memory BIST and full scan.
 
 ![aflao_rast routed, with the four rast_channel partitions drawn in from their own layout: SRAMs grey, standard cells coloured by unit; the spine in the middle holds the readout engine (pink), command decoder (green), BIST controller (red) and acquisition input (orange)](runs/pictures/aflao_rast_merged.png)
 
-Status: release 1.3 signed off by `signoff` on both levels at b242a08, both power goals met
+Status: release 1.4 (CONTROL `zoom_off`, a metal-only ECO on release 1.3) (closing build running)
 -----------------------------------------------------------------------------------------
 
-Release 1.3 is a full rebuild of both levels with the function, outline, floorplan and every target of
-release 1.2. It adds islands of spare cells to both levels for metal-only fixes (doc/specification.rst,
-Floorplan, Spare cells; runs/r24_spare_islands.rst), and writes the timing views from constraints without the
-driving cell that the flow puts on `clk`, on sign-off's extraction of the hand-off layout. The top's spine is
-balanced to the partition's mean sink arrival, which the abstract now writes beside each view
-(runs/r25_views_spine.rst). A trial on the routed partition wired two spares into a live net by metal alone,
-and the command's `frozen` check with `base_layers`, `placement` and `pins` kept passed on it
-(runs/r26_metal_trial.rst). The testbench, model and limits are those of release 1.2.
+Release 1.4 adds CONTROL bit 1, `zoom_off`, which stops the zoom view of a channel from taking triggers
+(doc/specification.rst, Configuration sets and Trigger acceptance; doc/interface.rst, Registers). The change
+is made on the routed release 1.3 partition in spare cells and metal alone: three spare flops hold the bit in
+the shadow, committed and active sets, and a spare NOR2 and INV hold the zoom view's trigger term off. No
+cell is added, removed, moved or resized, and 22 nets are routed again (runs/r29_zoom_off_eco.rst). The top's
+own layout is that of release 1.3, with the changed partition merged into its GDS. The RTL, model and bench
+stay at release 1.3 in rtl/, model/ and tb/, and the change is kept as patches in eco/zoom_off/, which make
+applies to a copy (build/zoom_off/src). The flow of release 1.3 is unchanged, so `make` still builds its
+databases first.
 
-The figures below come from `make -j2 signoff` in a fresh clone with build/ an empty folder and the locked
-files in place (runs/r27_closing_build.rst). The first run, at 94e2dbf, built both levels through their
-ECO rounds and stopped in `views` on the macro map, which counted the spare flops as unchained scan flops.
-After that fix and one in the abstract of a placed stage (b242a08, no layout input changed), `make -j2
-signoff` ran again in the same clone: every flow stage was kept by its stamps, and both sign-off runs, the
-views and every check ran again to the end. It ended with `SIGNOFF PASS rast_channel: 29 passed` and
-`SIGNOFF PASS aflao_rast: 30 passed`, and `signoff run --release` passed on both levels. The release is
-therefore not the single uninterrupted run from an empty folder that was planned. CI (`.ci/run`, with the
-locked files in place and an empty HOME) passed at b242a08 and again at ca64501 with 8 of 8 steps. Later commits change records and
-documents, and the boundary comparison's scripts (b885eb9), which were run on the closing build's outputs.
+The single closing build of release 1.4 has not finished yet. Until it has, the 1.4 figures in this file are
+those of the development runs in runs/r29_zoom_off_eco.rst, and the targets table gives release 1.3.
 
 | release | commit | what changed | rebuild |
 |---|---|---|---|
@@ -40,6 +33,7 @@ documents, and the boundary comparison's scripts (b885eb9), which were run on th
 | 1.1 | 242b7c2 | CLEAR packet of the command link, as a functional ECO on the routed 1.0 top | `make -j2 signoff` in a clean clone of 242b7c2 (builds 1.0, then the ECO) |
 | 1.2 | 588d246 | CLEAR folded into the RTL; clock leaves sized, readout slots gated, partition tree balanced | `make -j2 signoff` in a clean clone of 588d246 |
 | 1.3 | b242a08 | spare islands at both levels; views without the clock driving cell; spine balanced to the partition's mean | `make -j2 signoff` in a clean clone of b242a08 |
+| 1.4 | not yet released | CONTROL `zoom_off` as a metal-only ECO on the routed 1.3 partition, in five spare cells | `make -j2 signoff` in a clean clone of the release commit (builds 1.3, then the ECO) |
 
 | target | required | release 1.2 (588d246) | release 1.3 (b242a08) | state |
 |---|---|---|---|---|
@@ -103,8 +97,8 @@ runs/signoff.csv.
 Hand-off views
 --------------
 
-`make views` writes every view below from the routed hand-off variant of each level (the second ECO round,
-`eco2`) into build/handoff. `make signoff` runs it first, and adds the resolved constraints once sign-off has
+`make views` writes every view below from the released layout of each level, the `zoom_off` variant of
+release 1.4, into build/handoff. `make signoff` runs it first, and adds the resolved constraints once sign-off has
 run.
 
 | view | path | make target |
@@ -150,11 +144,12 @@ Commands
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: `make ci` (bench, coverage and mutants through `signoff`, partition flow to placement with its spare islands, `signoff --early` on both levels, floorplan check and its bad inputs, the mode proofs) |
-| `make` | builds both levels to GDS, through both ECO stages, and the hand-off views in build/handoff/ |
-| `make -j2 signoff` | everything `make` builds, `signoff` at both levels with `--record` (the partition's run beside the top's flow), the resolved SDCs, the project's own checks, the four-state check and the netlist bench |
-| `make checks` | the project's own post-layout checks on the routed levels: flat timing with clock insertion, skew and the spine's share, the partition views' clock tree paths against an OpenSTA session, hold-buffer area, scan chains and scan shift, floorplan with the spare grid |
+| `make` | builds both levels of release 1.3 to GDS, through both ECO rounds, then the release 1.4 ECO (`zoom_off`), and the hand-off views of release 1.4 in build/handoff/ |
+| `make -j2 signoff` | everything `make` builds, `signoff` with `--record` on both levels of release 1.3 and on both release 1.4 configurations, the resolved SDCs, the project's own checks, the four-state check on the patched RTL and the netlist bench |
+| `make checks` | the project's own post-layout checks on the released levels: flat timing with clock insertion, skew and the spine's share, the partition views' clock tree paths against an OpenSTA session, hold-buffer area, scan chains and scan shift, floorplan with the spare grid |
 | `make checks-bad-input` | runs each of those checks on its bad input in tests/cases and passes only if each fails for its stated reason (all nine did on the closing build) |
-| `make netlist-bench` | the bench's `bist`, `workload` and `status_clear` tests on the routed netlists of both levels together |
+| `make netlist-bench` | the patched bench's `bist`, `workload`, `status_clear` and four `zoom_off` tests on the released routed netlists of both levels together |
+| `make rast_channel-zoom_off` | the metal-only ECO on the partition's release 1.3 hand-off (`zoom_off-sources`, `rast_channel-zoom_off_synth`, `aflao_rast-zoom_off` and the `*-zoom_off_abstract` targets build the rest of release 1.4) |
 | `make mutant-proofs` | the formal proofs of mutant survivors of both levels, each with a bad-input variant that must fail |
 | `make mode-proofs` | the formal proof behind the case analysis on the held BIST mode register in the top's constraints, with its bad-input variant |
 | `make boundary-compare` | the worst slack through the partition pins in the top's sign-off timing and in the flat check, side by side |
@@ -163,7 +158,8 @@ Commands
 | `make model` | the Murphi models of the bank pipeline and the readout messages (outside CI) |
 | `make four-state` | the four-state reset check in Icarus |
 
-Stages run as `make LEVEL-STAGE` (synth, floorplan, place, cts, route, finish, extract, eco, eco2, abstract)
+Stages run as `make LEVEL-STAGE` (synth, floorplan, place, cts, route, finish, extract, eco, eco2, abstract,
+zoom_off)
 at `FLOW_CORES` threads, 8 by default. Runs repeat exactly only at the same thread count. `build/` is expected
 to be a link to a folder under /var/cache on a development machine. A stage is redone only when the content of
 its inputs changes, with paths taken relative to the checkout; `STAMP_LIST=1` lists the stages that would
