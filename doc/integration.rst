@@ -231,6 +231,10 @@ the slow corner these are 0.280 ns on hold into the partitions and 0.222 ns on s
 margin also covers the derates left out of the setup arcs into the partitions, estimated at 0.25 ns. The margins
 include the difference between the two standard-cell Liberty copies (up to 0.201 ns on setup and 0.072 ns on
 hold at the slow corner), because sign-off reads the flow platform's copy and the flat check the kit's.
+On the hand-off views of release 1.4 (the ``zoom_off`` ECO), the closing build at commit c7e2f96 gave the
+same differences to the picosecond on hold into the partitions and on setup out of them, with the same
+library's part, so the margins stand (runs/r30_closing_build.rst, Sign-off against the flat check at the
+partition pins).
 
 The views cannot carry the derate themselves, because ``write_timing_model`` has no option to keep it and a
 written check arc does not keep its clock and data parts apart. Two checks are not in the views at all and are

@@ -559,3 +559,48 @@ before the clock tree. Area is standard-cell area without macros. A dash means t
      - clean
      - 587,385
      - r29_zoom_off_eco
+   * - release 1.4 closing build, first attempt
+     - both
+     - d79f7c6
+     - stopped by a machine restart during the top's sign-off runs; no verdict
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r30_closing_build
+   * - release 1.4 closing build (one run, 1 h 53 min)
+     - ``rast_channel`` ``zoom_off``
+     - c7e2f96 with eco/zoom_off patches
+     - sign-off, ``--release``; 22 nets rerouted, no cell added, removed, moved or resized; frozen tables pass
+     - +0.207
+     - 0
+     - +0.064
+     - 0
+     - clean
+     - 587,385
+     - r30_closing_build
+   * - release 1.4 closing build (one run, 1 h 53 min)
+     - ``aflao_rast`` ``zoom_off``
+     - c7e2f96 with eco/zoom_off patches
+     - sign-off, ``--release``; 0 nets rerouted; flat check passes (hold +0.234 / +0.113 / +0.039 ns on the new
+       scan path; setup +0.076 ns slow)
+     - +0.259
+     - 0
+     - +0.150
+     - 0
+     - clean
+     - 263,614
+     - r30_closing_build
+   * - flat check on the platform's Liberty, ECO views (development)
+     - ``aflao_rast`` ``zoom_off``
+     - c7e2f96 with eco/zoom_off patches
+     - boundary split by cause equal to r28's in every optimistic column; margin kept
+     - +0.208
+     - 0
+     - +0.282
+     - -
+     - -
+     - -
+     - r30_closing_build

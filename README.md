@@ -11,8 +11,8 @@ per bank, with memory BIST and full scan.
 
 ![aflao_rast routed, with the four rast_channel partitions drawn in from their own layout: SRAMs grey, standard cells coloured by unit; the spine in the middle holds the readout engine (pink), command decoder (green), BIST controller (red) and acquisition input (orange)](runs/pictures/aflao_rast_merged.png)
 
-Status: release 1.4 (CONTROL `zoom_off`, a metal-only ECO on release 1.3) (closing build running)
------------------------------------------------------------------------------------------
+Status: release 1.4 (CONTROL `zoom_off`, a metal-only ECO on release 1.3), signed off
+-------------------------------------------------------------------------------------
 
 Release 1.4 adds CONTROL bit 1, `zoom_off`, which stops the zoom view of a channel from taking triggers
 (doc/specification.rst, Configuration sets and Trigger acceptance; doc/interface.rst, Registers). The change
@@ -24,8 +24,19 @@ stay at release 1.3 in rtl/, model/ and tb/, and the change is kept as patches i
 applies to a copy (build/zoom_off/src). The flow of release 1.3 is unchanged, so `make` still builds its
 databases first.
 
-The single closing build of release 1.4 has not finished yet. Until it has, the 1.4 figures in this file are
-those of the development runs in runs/r29_zoom_off_eco.rst, and the targets table gives release 1.3.
+The figures below come from one uninterrupted `make -j2 signoff FLOW_CORES=8` in a fresh clone of c7e2f96,
+build/ a link to an empty folder and the locked files copied in, from 07:25 to 09:19 UTC on 2026-12-24
+(runs/r30_closing_build.rst). It ended with `SIGNOFF PASS` on `rast_channel` (29 passed) and `aflao_rast`
+(30) of release 1.3 and on `rast_channel_zoom_off` (30) and `aflao_rast_zoom_off` (31), frozen tables and ECO
+goals passing, and with every project check passing on the ECO netlists. `signoff run --release` then passed on
+both ECO configurations (31 and 32 passed). The commits after c7e2f96 add only records, documents, the
+sign-off rows that `--record` wrote to runs/signoff.csv, and the generated copies doc/macro_map.inc and
+doc/spare_islands.inc of that build. CI (`bash .ci/run`) passed at
+c7e2f96 in a fresh clone with an empty HOME: 9 passed, 0 failed.
+
+Spares: the ECO used three `sg13g2_sdfrbpq_1` (partition islands 54, 53 and 49) and one `sg13g2_nor2_1` and
+one `sg13g2_inv_1` (island 49), 5 of the partition's 928 spare cells. Left: 923 cells, with 55 of the 58
+partition islands complete, and all 432 cells of the top's 27 islands (doc/integration.rst, Spare islands).
 
 | release | commit | what changed | rebuild |
 |---|---|---|---|
@@ -33,40 +44,50 @@ those of the development runs in runs/r29_zoom_off_eco.rst, and the targets tabl
 | 1.1 | 242b7c2 | CLEAR packet of the command link, as a functional ECO on the routed 1.0 top | `make -j2 signoff` in a clean clone of 242b7c2 (builds 1.0, then the ECO) |
 | 1.2 | 588d246 | CLEAR folded into the RTL; clock leaves sized, readout slots gated, partition tree balanced | `make -j2 signoff` in a clean clone of 588d246 |
 | 1.3 | b242a08 | spare islands at both levels; views without the clock driving cell; spine balanced to the partition's mean | `make -j2 signoff` in a clean clone of b242a08 |
-| 1.4 | not yet released | CONTROL `zoom_off` as a metal-only ECO on the routed 1.3 partition, in five spare cells | `make -j2 signoff` in a clean clone of the release commit (builds 1.3, then the ECO) |
+| 1.4 | c7e2f96 | CONTROL `zoom_off` as a metal-only ECO on the routed 1.3 partition, in five spare cells | `make -j2 signoff` in a clean clone of c7e2f96 (builds 1.3, then the ECO) |
 
-| target | required | release 1.2 (588d246) | release 1.3 (b242a08) | state |
+Both columns of figures below come from the closing build of release 1.4, which builds and signs off release
+1.3 first; the flat figures of release 1.3 are those of runs/r27_closing_build.rst. Slacks are given slow /
+typical / fast, the worst of the three modes.
+
+| target | required | release 1.3 | release 1.4 (`zoom_off`) | state |
 |---|---|---|---|---|
-| power on the workload, typical corner (`power_mw`) | at most 42.0 (partition), 188.0 (whole design) | 39.74 and 176.81 | 39.68 and 176.38 as signed off; the partition 50.07 with the tied SRAM enables (an estimate, doc/integration.rst, Power) | met |
-| clock network power (`clock_power_mw`) | within the budget of doc/specification.rst (10.5 in the partition, 6.5 at the top) | 9.89 (partition), 5.91 (top) | 9.80 (partition), 5.74 (top) | met |
-| testbench on RTL, 12 runs | all pass | pass | pass (sign-off bench, coverage and gatesim checks) | met |
-| columns per cycle, dropped samples, readout, BIST cycles | 2.0, 0, 8,192, 11,000 | 2.0, 0, 8,192, 10,263 | 2.0, 0, 8,192, 10,263 on RTL and on the routed netlists (netlist bench) | met |
-| coverage and mutants | 90%; 85% of 30, 70% of 20 | met | met on both levels (top 90% and 90%, partition 93.3% and 80%) | met |
-| setup and hold, every mode and corner, each level | no violation | +0.211 / +0.100 ns partition, +0.198 / +0.150 ns top | +0.207 / +0.099 ns partition, +0.259 / +0.150 ns top | met |
-| flat timing across both levels | no violation | setup +0.249 / +1.725 / +2.597 ns, hold +0.252 / +0.143 / +0.080 ns (slow / typical / fast) | setup +0.071 / +1.612 / +2.515 ns, hold +0.263 / +0.152 / +0.072 ns | met |
-| clock insertion / skew across both levels | 5.1 ns / 0.6 ns | 3.840 / 0.396 ns (slow) | 3.903 / 0.515 ns (slow); skew 0.353 typical, 0.258 fast | met |
-| spine registers against partition registers, flat check | 0.15 ns (Clocking, Insertion delay and skew) | 0.20 to 0.21 ns (slow), missed | 0.065 slow, 0.078 typical, 0.067 fast | met |
-| partition views' clock tree paths against an OpenSTA session of the routed partition | within 20 ps at each corner | 0.27 ns late (driving cell on `clk`) | 0.000 ns at slow, typical and fast; written mean within 1 ps | met |
-| spare islands, every register within 150 um of a full island | 150 um | no spares | 58 islands (928 cells) in the partition, 27 (432) at the top; farthest register 137.7 um (partition) and 138.2 um (top) on the routed levels | met |
-| hold buffers | under 10% of cell area | 6.09% partition, 0.50% top, 5.54% design | 5.80% partition, 0.41% top, 5.26% design | met |
-| scan chains | at most 500 flops, within 10%, shift through all | 44 chains of 471 to 493 flops, shift through all | 44 chains of 471 to 493 flops, shift through all; spare flops on no chain | met |
-| outlines (`die_area_um2`) | at most 2,890,000 and 13,180,000 um2 | 2,883,125 and 13,174,300 | 2,883,125 and 13,174,300 | met |
-| IR drop | 1.5% per level | 0.037% and 0.082% | 0.038% and 0.074% | met |
-| DRC and LVS, antenna | clean | clean at both levels; strict antenna deck clean | clean at both levels; the strict antenna deck finds no marker on either GDS | met |
-| four-state check, floorplan check | pass | pass | pass; the floorplan check holds the spare grid at both levels | met |
-| hand-off views | built by make | built | built by `make views` in the closing build, with the mean sink arrival beside each view | met |
+| power on the workload, typical corner (`power_mw`) | at most 42.0 (partition), 188.0 (whole design) | 39.676 and 176.379 | 39.677 and 176.382; the partition 50.07 with the tied SRAM enables (an estimate on release 1.3, doc/integration.rst, Power) | met |
+| clock network power (`clock_power_mw`) | within the budget of doc/specification.rst (10.5 in the partition, 6.5 at the top) | 9.803 (partition), 5.744 (top) | 9.804 (partition), 5.744 (top) | met |
+| ECO: cells added, removed, moved, resized; nets rerouted | 0; at most 30 (partition, derived in signoff/rast_channel_zoom_off.toml), 0 (top) | - | 0, 0, 0, 0; 22 (partition) and 0 (top) | met |
+| ECO frozen tables | no change | - | partition: base layers, placement, pins, pin order, outline, ports 0 changes; top: also netlist, clock tree and every layer 0 changes | met |
+| testbench on RTL | all pass | 12 runs pass | 12 runs pass on the patched RTL and bench, the 4 new `zoom_off` tests appended to them; the locked bench, unpatched, passed on the patched RTL in the development run that wrote the patches | met |
+| columns per cycle, dropped samples, readout, BIST cycles | 2.0, 0, 8,192, 11,000 | 2.0, 0, 8,192, 10,263 | 2.0, 0, 8,192, 10,263 on RTL and on the routed netlists (netlist bench with the new runs) | met |
+| coverage and mutants | 90%; 85% of 30, 70% of 20 | partition 93.3% and 80%, top 90% and 90% | partition 90% and 85%, top 90% and 95%; lines 98.5%, branches 98.1% (partition) | met |
+| setup, each level, sign-off | no violation | partition +0.207 / +1.558 / +2.291, top +0.259 / +1.772 / +2.650 ns | partition +0.207 / +1.558 / +2.291, top +0.259 / +1.772 / +2.650 ns | met |
+| hold, each level, sign-off | no violation | partition +0.267 / +0.175 / +0.099, top +0.446 / +0.263 / +0.150 ns | partition +0.267 / +0.145 / +0.064 (new scan path into a spare flop), top +0.446 / +0.263 / +0.150 ns | met |
+| flat timing across both levels | no violation | setup +0.071 / +1.612 / +2.515, hold +0.263 / +0.152 / +0.072 ns | setup +0.076 / +1.611 / +2.516, hold +0.234 / +0.113 / +0.039 ns (the same new scan path) | met |
+| clock insertion / skew across both levels | 5.1 ns / 0.6 ns | 3.903 / 0.515 ns (slow) | 3.903 / 0.515 ns (slow); skew 0.353 typical, 0.258 fast | met |
+| spine registers against partition registers, flat check | 0.15 ns (Clocking, Insertion delay and skew) | 0.065 / 0.078 / 0.067 ns | 0.065 / 0.078 / 0.067 ns | met |
+| partition views' clock tree paths against an OpenSTA session of the routed partition | within 20 ps at each corner | 0.000 ns at each corner | 0.000 ns at each corner; written mean within 1 ps | met |
+| spare islands, every register within 150 um of a full island | 150 um | 137.7 um (partition), 138.2 um (top) | 138.8 um (partition, 55 full islands of 58), 138.2 um (top) | met |
+| hold buffers | under 10% of cell area | 5.80% partition, 0.41% top, 5.26% design | 5.80%, 0.41%, 5.26% | met |
+| scan chains | at most 500 flops, within 10%, shift through all | 44 chains of 471 to 493 flops, shift through all | the three new flops stitched in: partition chains 471 to 474, 44 chains of 471 to 493, shift through all | met |
+| outlines (`die_area_um2`) | at most 2,890,000 and 13,180,000 um2 | 2,883,125 and 13,174,300 | unchanged | met |
+| IR drop | 1.5% per level | 0.038% and 0.074% | 0.038% and 0.074% | met |
+| DRC and LVS, antenna | clean | clean at both levels; strict antenna deck clean | clean at both levels; the strict antenna deck finds no marker on either ECO GDS | met |
+| four-state check, floorplan check | pass | pass | pass on the patched RTL and the ECO databases | met |
+| hand-off views | built by make | built | built by `make views` from the ECO databases, with the mean sink arrival beside each view | met |
 
 Open:
 
-* The closing build is two runs in one clone (see above): the first stopped in `views` after both levels had
-  been built, and its layouts were kept by content for the second. No single uninterrupted `make -j2 signoff`
-  from an empty folder was made at b242a08.
+* `power-breakdown` and `power-corners` read the release 1.3 sign-off run of the partition, not the ECO's. The
+  ECO changed the partition's power by 0.001 mW in sign-off.
+* The new scan path from `u_window/g_view[0].even_position[23]` into the SCD pin of `spare_54_sdfrbpq_1_0`
+  is the worst hold path of the partition and of the flat check at the fast corner: +0.064 ns in sign-off,
+  +0.039 ns in the flat check. No spare buffer was spent on it, since it does not miss.
+* The partition's clock skew in sign-off rose from 0.171 to 0.210 ns with the ECO; which sink pair sets it was
+  not traced.
 * The spine's delay stages are found from the spine tap by their drivers, joined to the supplies by
   `global_connect`, then marked dont_touch, and the top's tree stage stops if its repair changes them. The ECO
   rounds do not trace them again.
-* The flat check's clock skew at the slow corner rose from 0.396 to 0.515 ns (limit 0.6 ns), because the spine
-  now sits at the partitions' mean and the partition's own spread (0.419 ns with the macros' BIST clock pins)
-  sets the range. Its worst setup path at the slow corner has +0.071 ns.
+* The flat check's clock skew at the slow corner is 0.515 ns (limit 0.6 ns), because the spine sits at the
+  partitions' mean and the partition's own spread (0.419 ns with the macros' BIST clock pins) sets the range.
 * The top's backend constraints bound the test bypass from `rst_n` into the partitions at 20 ns, as sign-off's
   `shift` mode does; sign-off's own constraints are unchanged (runs/r25_views_spine.rst).
 * Sign-off's power reads each SRAM's enable pins as independent, where the RTL ties `A_MEN` to `A_REN` and
@@ -77,22 +98,21 @@ Open:
   is drawn), and static IR drop from real supply pads are not judged by any run here.
 * The flat check reads the kit's newer standard-cell Liberty (0.1.4) and sign-off the flow platform's copy
   (0.1.3), as in release 1.2 (runs/r14_port_reference.rst).
-* Mutant survivors: partition 29, 30, 97, 98, 105, 110 and top 0, 9, 18, 106, 109, each identified and
-  proved or reasoned in runs/r23_mutant_survivors.rst. None shows a test missing from the bench for a behaviour
-  that the specification fixes: partition 30 and top 106 change only timing that the Latency bounds leave free.
-  The proof of partition 29 rests on drawing-rate facts argued from the specification, not proved at the top.
+* Mutant survivors on the patched RTL: partition 28, 29, 32, 97, 98, 106 and top 0, 9, 18, 107 (runs/r30_closing_build.rst,
+  matched to runs/r23_mutant_survivors.rst). All but top 9, 18 and 107 and partition 29 have a formal proof in
+  tests/cases/mutant_proofs; p32 is new for release 1.4. `make mutant-proofs` runs on rtl/ (release 1.3); the
+  proofs that read the patched files (p98, p0k, p32) passed on the patched RTL in a development run only. The
+  reason for top 107 was written for release 1.3's expression, before the patch added the `zoom_off` term to it.
 * The top's sign-off and the flat check differ by more than 50 ps on 24 of 28 worst slacks through the
-  partition pins (runs/r27_closing_build.rst). Into the partitions sign-off is pessimistic by up to 4.07 ns on
-  setup, traced to the views' `rst_n` arc, which keeps the test bypass. Elsewhere sign-off reads 0.04 to
-  0.28 ns more slack than the flat check (0.135 ns at most on hold at the fast corner); the library copy and
-  the views' underated clock tree paths act there, and the share of each was not traced. The flat check
-  passes at every corner.
-* The metal-only method was tried on one net (runs/r26_metal_trial.rst); sign-off's timing, DRC and LVS were
-  not run on the trial layout.
+  partition pins. Sign-off reads up to 0.280 ns more slack than the flat check (0.135 ns on hold at the fast
+  corner); runs/r28_boundary_split.rst splits this by cause on release 1.3, and the closing build of release
+  1.4 gave the same figures and library's part on the ECO's views. doc/integration.rst (Margin on partition
+  arcs) gives the integrator 0.30 / 0.20 / 0.15 ns on partition arcs (slow / typical / fast). The paths were not
+  read one by one on the ECO's views.
 
-Release 1.2's figures are kept in runs/r21_closing_build.rst, release 1.1's in runs/r15_status_clear.rst,
-and release 1.0's in runs/r12_closing.rst. The sign-off figures of the last full runs of each level are recorded in
-runs/signoff.csv.
+Release 1.3's own closing build is in runs/r27_closing_build.rst, release 1.2's in runs/r21_closing_build.rst,
+release 1.1's in runs/r15_status_clear.rst, and release 1.0's in runs/r12_closing.rst. The sign-off figures of
+the last full runs of each configuration are recorded in runs/signoff.csv.
 
 Hand-off views
 --------------
