@@ -32,7 +32,8 @@ goals passing, and with every project check passing on the ECO netlists. `signof
 both ECO configurations (31 and 32 passed). The commits after c7e2f96 add only records, documents, the
 sign-off rows that `--record` wrote to runs/signoff.csv, and the generated copies doc/macro_map.inc and
 doc/spare_islands.inc of that build. CI (`bash .ci/run`) passed at
-c7e2f96 in a fresh clone with an empty HOME: 9 passed, 0 failed.
+c7e2f96 and again at a3e6788, the commit of these records, each in a fresh clone with an empty HOME: 9
+passed, 0 failed.
 
 Spares: the ECO used three `sg13g2_sdfrbpq_1` (partition islands 54, 53 and 49) and one `sg13g2_nor2_1` and
 one `sg13g2_inv_1` (island 49), 5 of the partition's 928 spare cells. Left: 923 cells, with 55 of the 58
