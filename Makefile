@@ -13,7 +13,6 @@ all: views
 include flow/flow.mk
 include flow/checks.mk
 include flow/power.mk
-include flow/zoom_off.mk
 
 # bench, coverage and mutants on the RTL
 .PHONY: bench
@@ -25,12 +24,14 @@ bench:
 mutants:
 	signoff run signoff/aflao_rast.toml --only mutants -j $(JOBS) --out build/mutants/aflao_rast
 
-# the bist, workload and status_clear tests and the zoom_off tests of the patched bench on the
+# the bist, workload and status_clear tests and the zoom_off tests of the bench on the
 # released routed netlists (top and partition)
+NETLIST_BENCH_TESTS = bist workload status_clear zoom_off_sustained zoom_off_commit zoom_off_reset zoom_off_control
+
 .PHONY: netlist-bench
-netlist-bench: zoom_off-sources
+netlist-bench:
 	NETLIST_BENCH_TOP=$(RELEASE_aflao_rast)/6_final.v NETLIST_BENCH_CHANNEL=$(RELEASE_rast_channel)/6_final.v \
-	  NETLIST_BENCH_SOURCES=$(ZOOM_OFF_SOURCES) scripts/netlist_bench.sh bist workload status_clear $(ZOOM_OFF_TESTS)
+	  scripts/netlist_bench.sh $(NETLIST_BENCH_TESTS)
 
 # formal proofs of mutant survivors of both levels; each bad-input variant must fail
 .PHONY: mutant-proofs
@@ -75,7 +76,7 @@ ci-early-top:
 ci-floorplan-channel: check-floorplan-rast_channel
 
 # hand-off views
-# Each level's views come from the released layout, the zoom_off variant of release 1.4:
+# Each level's views come from the released layout, its second ECO round:
 # GDS (the top's with the four partitions merged), LEF abstract, Liberty at three corners,
 # routed netlist, SPEF of every corner that sign-off extracts, the constraint sources of each
 # mode, and the pin order. The resolved SDC of each mode comes from the sign-off run
@@ -96,7 +97,7 @@ $(eval $(call level_handoff_extract,rast_channel))
 $(eval $(call level_handoff_extract,aflao_rast))
 
 .PHONY: views
-views: rast_channel-zoom_off_abstract aflao_rast-zoom_off_abstract
+views: rast_channel-abstract aflao_rast-abstract
 	mkdir -p $(HANDOFF)
 	for level in $(LEVELS); do \
 	  results=$$(if [ $$level = rast_channel ]; then echo $(RELEASE_rast_channel); else echo $(RELEASE_aflao_rast); fi); \
@@ -154,16 +155,14 @@ signoff-rast_channel: rast_channel-abstract
 signoff-aflao_rast: aflao_rast-abstract signoff-rast_channel
 	signoff run signoff/aflao_rast.toml -j $(SIGNOFF_JOBS) --record
 
-# Release 1.3 is signed off first, then the release 1.4 ECO on its layout, whose views and
-# netlists the project's checks read.
+# The views are written first, and the project's checks read the netlists and runs of sign-off.
 .PHONY: signoff
-signoff: views signoff-rast_channel signoff-aflao_rast signoff-rast_channel_zoom_off signoff-aflao_rast_zoom_off \
-    strict-antenna-rast_channel strict-antenna-aflao_rast
+signoff: views signoff-rast_channel signoff-aflao_rast strict-antenna-rast_channel strict-antenna-aflao_rast
 	$(MAKE) --no-print-directory handoff-sdc
 	$(MAKE) --no-print-directory checks
 	$(MAKE) --no-print-directory boundary-compare
 	$(MAKE) --no-print-directory mode-proofs
-	scripts/four_state.sh --patch eco/zoom_off/rtl.patch
+	scripts/four_state.sh
 	$(MAKE) --no-print-directory netlist-bench
 	$(MAKE) --no-print-directory power-breakdown power-corners
 
@@ -174,10 +173,10 @@ signoff: views signoff-rast_channel signoff-aflao_rast signoff-rast_channel_zoom
 .PHONY: strict-antenna strict-antenna-rast_channel strict-antenna-aflao_rast
 strict-antenna: strict-antenna-rast_channel strict-antenna-aflao_rast
 
-strict-antenna-rast_channel: rast_channel-zoom_off_abstract
+strict-antenna-rast_channel: rast_channel-eco2
 	scripts/strict_antenna.sh $(RELEASE_rast_channel)/6_final.gds rast_channel build/strict_antenna
 
-strict-antenna-aflao_rast: aflao_rast-zoom_off
+strict-antenna-aflao_rast: aflao_rast-eco2
 	scripts/strict_antenna.sh $(RELEASE_aflao_rast)/6_final.gds aflao_rast build/strict_antenna
 
 # The mode SDCs place the port budgets at the mean clock arrival through the sign-off
@@ -187,7 +186,7 @@ strict-antenna-aflao_rast: aflao_rast-zoom_off
 handoff-sdc:
 	for level in $(LEVELS); do \
 	  for mode in func bist shift; do \
-	    cp build/signoff/$${level}_zoom_off/timing/$$mode/slow_1p08V_125C/effective.sdc $(HANDOFF)/$$level.$$mode.sdc || exit 1; \
+	    cp build/signoff/$${level}/timing/$$mode/slow_1p08V_125C/effective.sdc $(HANDOFF)/$$level.$$mode.sdc || exit 1; \
 	  done; \
 	done
 

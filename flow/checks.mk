@@ -1,5 +1,5 @@
 # post-layout checks of both levels
-# The inputs default to the released layout (flow/zoom_off.mk). Each can be given on the command line,
+# The inputs default to the released layout (RELEASE_* in flow/flow.mk). Each can be given on the command line,
 # for example CHECKS_PARTITION_DB=... for another layout of the partition.
 
 # routed levels

@@ -21,6 +21,15 @@ route_hooks = global_route post_global_route delay_cells
 rast_channel_HANDOFF = eco2
 aflao_rast_HANDOFF = eco2
 
+# the released layout of each level, its sign-off run and sign-off's extraction of it, read
+# by the views, the project's checks and the pictures
+RELEASE_rast_channel = build/rast_channel/results/ihp-sg13g2/rast_channel/$(rast_channel_HANDOFF)
+RELEASE_aflao_rast = build/aflao_rast/results/ihp-sg13g2/aflao_rast/$(aflao_rast_HANDOFF)
+RELEASE_SIGNOFF_rast_channel = rast_channel
+RELEASE_SIGNOFF_aflao_rast = aflao_rast
+RELEASE_EXTRACT_rast_channel = build/signoff/rast_channel_extract_handoff
+RELEASE_EXTRACT_aflao_rast = build/signoff/aflao_rast_extract_handoff
+
 # Abstract of the partition read by the top. ABSTRACT_SOURCE names the stage it is
 # written from: 6_final for the hand-off, taken from the ECO variant, or 3_place or
 # 4_cts of the base variant for a trial of the top.

@@ -9,6 +9,7 @@ module channel_config (
   input  logic        idle_all,
   input  logic        idle_held,
   output logic        enable,
+  output logic        zoom_off,
   output logic [31:0] main_ratio,
   output logic [31:0] zoom_ratio,
   output logic [15:0] main_delay,
@@ -54,6 +55,13 @@ module channel_config (
   settings_t   shadow;
   settings_t   committed;
   settings_t   active;
+
+  // CONTROL zoom_off (bit 1) has its own shadow, committed and active registers beside settings_t,
+  // so that the bit indices of shadow, committed and active, which the scan map, the mutant
+  // proofs and the integration guide name, stay as they were before the bit was added.
+  logic        shadow_zoom_off;
+  logic        committed_zoom_off;
+  logic        active_zoom_off;
 
   // write decode
   logic [7:0] write_select;
@@ -105,6 +113,11 @@ module channel_config (
     else        shadow_enable <= cfg_wdata[0];
   end
 
+  always_ff @(posedge shadow_clk[0] or negedge rst_n) begin
+    if (!rst_n) shadow_zoom_off <= 1'b0;
+    else        shadow_zoom_off <= cfg_wdata[1];
+  end
+
   // ratios above 0x00FF_FFFF never get past the command decoder, so only 24 bits are kept
   always_ff @(posedge shadow_clk[1] or negedge rst_n) begin
     if (!rst_n) shadow_main_ratio <= RATIO_RESET;
@@ -152,9 +165,19 @@ module channel_config (
     else        committed <= shadow;
   end
 
+  always_ff @(posedge committed_clk or negedge rst_n) begin
+    if (!rst_n) committed_zoom_off <= 1'b0;
+    else        committed_zoom_off <= shadow_zoom_off;
+  end
+
   always_ff @(posedge active_clk or negedge rst_n) begin
     if (!rst_n) active <= SETTINGS_RESET;
     else        active <= committed;
+  end
+
+  always_ff @(posedge active_clk or negedge rst_n) begin
+    if (!rst_n) active_zoom_off <= 1'b0;
+    else        active_zoom_off <= committed_zoom_off;
   end
 
   // a commit in the cycle of a load keeps the flag set for the newer copy
@@ -187,6 +210,7 @@ module channel_config (
 
   // active set
   assign enable     = active.enable;
+  assign zoom_off   = active_zoom_off;
   assign main_ratio = {8'd0, active.main_ratio};
   assign zoom_ratio = {8'd0, active.zoom_ratio};
   assign main_delay = active.main_delay;

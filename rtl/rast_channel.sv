@@ -85,6 +85,7 @@ module rast_channel #(
 
   // configuration
   logic        enable;
+  logic        zoom_off;
   logic [31:0] main_ratio;
   logic [31:0] zoom_ratio;
   logic [15:0] main_delay;
@@ -108,6 +109,7 @@ module rast_channel #(
     .idle_all       (idle_all),
     .idle_held      (idle_held),
     .enable         (enable),
+    .zoom_off       (zoom_off),
     .main_ratio     (main_ratio),
     .zoom_ratio     (zoom_ratio),
     .main_delay     (main_delay),
@@ -136,6 +138,7 @@ module rast_channel #(
     .smp_trig       (sample_trig),
     .smp_trig_pos   (sample_trig_pos),
     .enable         (enable),
+    .zoom_off       (zoom_off),
     .main_ratio     (main_ratio),
     .zoom_ratio     (zoom_ratio),
     .main_delay     (main_delay),

@@ -6,6 +6,7 @@ module window_control (
   input  logic        smp_trig,
   input  logic [1:0]  smp_trig_pos,
   input  logic        enable,
+  input  logic        zoom_off,
   input  logic [31:0] main_ratio,
   input  logic [31:0] zoom_ratio,
   input  logic [15:0] main_delay,
@@ -81,8 +82,12 @@ module window_control (
   end
 
   // per-view settings
+  logic [1:0]  view_enable;
   logic [23:0] ratio [2];
   logic [15:0] delay [2];
+
+  assign view_enable[0] = enable;
+  assign view_enable[1] = enable && !zoom_off;
 
   assign ratio[0] = main_ratio[23:0];
   assign ratio[1] = zoom_ratio[23:0];
@@ -156,7 +161,7 @@ module window_control (
 
     assign room      = !queue_valid[3] || (!queue_valid[4] && head_begun);
     assign has_sweep = running || queue_valid[0];
-    assign candidate = trigger_valid2 && enable && !commit_pending && !held && room;
+    assign candidate = trigger_valid2 && view_enable[v] && !commit_pending && !held && room;
     assign accept    = candidate && (!has_sweep || after_end);
 
     assign busy[v] = running || queue_valid[0] || candidate;

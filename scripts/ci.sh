@@ -35,8 +35,6 @@ signoff_step() {
 }
 
 step function_channel signoff_step signoff/rast_channel.toml --only lock,design,bench --out build/ci/signoff_rast_channel
-step function_channel_zoom_off bash -c "make -s zoom_off-sources && signoff run signoff/rast_channel_zoom_off.toml \
-  --only lock,design,bench -j $jobs --out build/ci/signoff_rast_channel_zoom_off"
 step function_top signoff_step signoff/aflao_rast.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_aflao_rast
 step place_channel make -s ci-place-channel
 step early_channel make -s ci-early-channel

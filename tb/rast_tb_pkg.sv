@@ -108,7 +108,7 @@ package rast_tb_pkg;
 
   function automatic packet settings_packet(int mask, settings_t settings);
     logic [31:0] data [$];
-    data.push_back({31'd0, settings.enable});
+    data.push_back({30'd0, settings.zoom_off, settings.enable});
     data.push_back(settings.main_ratio);
     data.push_back(settings.zoom_ratio);
     data.push_back({16'd0, settings.main_delay});
