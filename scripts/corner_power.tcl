@@ -9,17 +9,18 @@ proc fail {message} {
 
 set run [file normalize $::env(CORNER_RUN)]
 set corner $::env(CORNER_NAME)
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+# the standard cells' Liberty that sign-off and every flow stage read (flow/common/liberty.mk)
+set stdcell $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_$::env(CORNER_SRAM).lib
 set spef $run/parasitics/$corner.spef
-foreach file [list $platform/lib/sg13g2_stdcell_$corner.lib $sram $run/layout/final.odb $spef \
+foreach file [list $stdcell/sg13g2_stdcell_$corner.lib $sram $run/layout/final.odb $spef \
     $run/power/ports.sdc $run/activity/activity.tcl] {
   if {![file readable $file]} {
     fail "missing $file"
   }
 }
 
-read_liberty $platform/lib/sg13g2_stdcell_$corner.lib
+read_liberty $stdcell/sg13g2_stdcell_$corner.lib
 read_liberty $sram
 read_db $run/layout/final.odb
 sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]

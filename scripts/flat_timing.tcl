@@ -49,8 +49,10 @@ proc stop {reason} {
 
 # libraries by corner
 # The SRAM has no -40 C view, so its -55 C view stands in at the fast corner.
-# FLAT_STDCELL_LIBERTY names another folder of standard-cell Liberty files, such as the
-# flow platform's copy that sign-off reads. The SRAM views always come from the kit.
+# The standard cells' Liberty is the kit's copy that sign-off and every flow stage read
+# (flow/common/liberty.mk). FLAT_STDCELL_LIBERTY names another folder of standard-cell Liberty
+# files, such as the flow platform's older copy, for a comparison. The SRAM views always come
+# from the kit.
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set stdcell [setting FLAT_STDCELL_LIBERTY $kit/sg13g2_stdcell/lib]
 set libraries [dict create \

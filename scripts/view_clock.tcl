@@ -37,8 +37,8 @@ proc stop {reason} {
   finish
 }
 
-# the flow platform's Liberty, as the view was written with
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+# the standard cells' Liberty that the view was written with (flow/common/liberty.mk)
+set platform $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist
 set libraries [dict create \
   slow [list $platform/sg13g2_stdcell_slow_1p08V_125C.lib ${sram}_slow_1p08V_125C.lib] \

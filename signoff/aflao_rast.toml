@@ -19,6 +19,22 @@ gds = "$top/6_final.gds"
 [decks]
 extra_rules = false
 
+
+# The standard cells are timed on the PDK's Liberty, revision 0.1.4, which every flow stage,
+# the power scripts and the flat check read too (flow/common/liberty.mk), in place of the flow
+# platform's revision 0.1.3 that sign-off takes by default. The SRAM's views are the kit's.
+[[corner]]
+name = "slow_1p08V_125C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/aflao_rast.func.sdc"]

@@ -22,6 +22,8 @@ export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
 export ADDITIONAL_GDS = $(PARTITION_DIR)/6_final.gds
 export CORNERS = slow fast
 export LIB_FILES = $(SLOW_LIB_FILES)
+# the standard cells' Liberty at each corner (the PDK's revision 0.1.4)
+include $(FLOW_DIR)/common/liberty.mk
 
 # synthesis
 export SYNTH_HIERARCHICAL = 1

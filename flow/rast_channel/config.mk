@@ -23,6 +23,8 @@ export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_typ_1p20V_25C.lib
 export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
 export CORNERS = slow fast
 export LIB_FILES = $(SLOW_LIB_FILES)
+# the standard cells' Liberty at each corner (the PDK's revision 0.1.4)
+include $(FLOW_DIR)/common/liberty.mk
 
 # synthesis
 export SYNTH_HIERARCHICAL = 1
