@@ -112,6 +112,7 @@ cut_shift_reason = '^SHIFT chain 1 length 3 FAIL'
 view_reason = 'result=FAIL reason=(.*,)?view_min,view_max(,|$$)'
 share_reason = 'result=FAIL reason=(.*,)?spine_share(,|$$)'
 scan_en_reason = 'result=FAIL reason=(.*,)?scan_en_untimed(,|$$)'
+spine_reason = 'spine delay stages changed: clk_spine_delay'
 
 .PHONY: checks-bad-input
 checks-bad-input:
@@ -137,6 +138,8 @@ checks-bad-input:
 	$(call expect_failure,scan_chain_cut.shift,SCAN_SHIFT_BUILD=$(CHECKS_BAD_OUT)/scan_shift \
 	  SCAN_SHIFT_CHAINS=$(cases)/scan_chain_cut/rast_channel.chains \
 	  scripts/scan_shift.sh rast_channel $(cases)/scan_chain_cut/rast_channel.v,$(cut_shift_reason)) \
+	$(call expect_failure,spine_stage_resized,SPINE_DB=$(CHECKS_TOP_DB) FLOW_DIR=$(CURDIR)/flow \
+	  openroad -no_init -no_splash -threads 2 -exit $(cases)/spine_stage_resized/resize.tcl,$(spine_reason)) \
 	echo "checks-bad-input: $$failed cases did not fail as required"; \
 	test $$failed -eq 0
 

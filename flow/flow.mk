@@ -135,7 +135,7 @@ $(1)-$(3): $(1)-$(4)
 	    ECO_SPEF_FAST=$(CURDIR)/build/signoff/$(1)_$(4)/parasitics/fast_1p32V_m40C.spef" \
 	  build/$(1)/results/ihp-sg13g2/$(1)/$(3)/6_0_routed.odb \
 	  build/signoff/$(1)_$(4)/parasitics/slow_1p08V_125C.spef build/signoff/$(1)_$(4)/parasitics/fast_1p32V_m40C.spef \
-	  $(call backend_settings,$(1)) flow/common/eco.tcl flow/common/clock_fanout.tcl flow/common/delay_cells.tcl flow/common/antenna_margin.tcl \
+	  $(call backend_settings,$(1)) flow/common/eco.tcl flow/common/spine_stages.tcl flow/common/clock_fanout.tcl flow/common/delay_cells.tcl flow/common/antenna_margin.tcl \
 	  $($(1)_ECO_INPUTS)
 endef
 

@@ -18,6 +18,13 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
+# the top's spine delay stages, which a round must leave as the tree stage set them
+source $::env(FLOW_DIR)/common/spine_stages.tcl
+set spine_before [spine_delay_stages]
+if {[llength $spine_before] > 0} {
+  puts "eco: spine delay stages [join [lmap stage $spine_before {lindex $stage 0}] {, }]"
+}
+
 # repair
 set block [ord::get_db_block]
 set before [dict create]
@@ -139,6 +146,8 @@ if {$antenna_margin} {
   antenna_limits_restore
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+spine_stages_check $spine_before
 
 filler_placement $::env(FILL_CELLS)
 global_connect
