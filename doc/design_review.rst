@@ -302,14 +302,17 @@ side by side in Icarus with random traffic and resets (300,000 to 400,000 cycles
 round the final readout buffer against the old one over 30 random runs; no output or slot word differed.
 
 
-Cases of the release 1.4 zoom_off change
-----------------------------------------
+Cases of the zoom_off change
+----------------------------
 
-Release 1.4 adds CONTROL bit 1, ``zoom_off``, to the routed release 1.3 partition in metal. The bit is held in
-the shadow, committed and active sets like ``enable``, and while it is set in the active set the zoom view
-takes no trigger. The cases below follow the bit through commits, readouts, mode changes and resets. Z8 and
-Z10 are limits of what the testbench can see, and every other case shows no fault. The four ``zoom_off`` tests
-run from their own reset behind one of the release 1.3 tests, because the bench is limited to twelve runs.
+CONTROL bit 1, ``zoom_off``, was added in release 1.4 as a metal-only ECO on the routed release 1.3 partition,
+and is folded into the RTL in release 1.5 with the same registers and logic. The bit is held in the shadow,
+committed and active sets like ``enable``, and while it is set in the active set the zoom view takes no
+trigger. The cases below follow the bit through commits, readouts, mode changes and resets. Z8 and Z10 are
+limits of what the testbench can see, and every other case shows no fault. The four ``zoom_off`` tests run
+from their own reset behind one of the release 1.3 tests, because the bench is limited to twelve runs. The
+covering tests ran on the release 1.4 RTL, and the release 1.5 closing build will run them on the folded
+RTL.
 
 .. list-table:: Cases of the zoom_off change
    :header-rows: 1
@@ -388,3 +391,30 @@ run from their own reset behind one of the release 1.3 tests, because the bench 
 
 The twelve release 1.3 runs, with the release 1.3 testbench and model, also pass on the release 1.4 RTL. None
 of them sets CONTROL bit 1.
+
+
+Release 1.5 library change
+--------------------------
+
+Release 1.5 changes the standard-cell Liberty that the flow and sign-off read. The finding below is the reason
+for it.
+
+.. list-table:: Finding on the standard-cell library
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - L1
+     - Up to release 1.4 the flow and sign-off read the flow platform's standard-cell Liberty, revision 0.1.3,
+       while the flat check read the PDK's revision 0.1.4. The top's sign-off and the flat check then
+       differed at the partition pins partly by library alone, up to 0.201 ns on setup and 0.072 ns on hold at
+       the slow corner (runs/r28_boundary_split.rst), and the margin on partition arcs had to cover it.
+     - minor
+     - Every stage reads the PDK's revision 0.1.4: synthesis, placement, the clock tree, routing, the ECO
+       rounds, the views, sign-off, the power scripts and the flat check (integration notes, Standard-cell
+       Liberty).
+     - release 1.5 closing build (record to follow)

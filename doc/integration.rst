@@ -92,10 +92,11 @@ In the closing build of release 1.3 (commit b242a08) the command and readout bud
 the slow corner, in ``func`` and ``bist`` alike. The figures come from the flat timing check of ``make checks``,
 which counts each budget from a register near the mean insertion delay given above. The top's own registers,
 which capture ``ro_ready``, now sit 0.055 ns before that mean, where they sat 0.19 ns after it in release 1.2,
-so this path lost the difference. The top's sign-off run reads a worst setup slack of +0.259 ns; it times the
-partitions by their Liberty views, so only the top's own registers can serve as its reference, and it
-reads the flow platform's copy of the standard-cell library, which has no pin capacitance ranges
-(runs/r14_port_reference.rst).
+so this path lost the difference. The top's sign-off run of release 1.3 reads a worst setup slack of +0.259 ns.
+It times the partitions by their Liberty views, so only the top's own registers can serve as its reference,
+and it read the flow platform's copy of the standard-cell library, which has no pin capacitance ranges
+(runs/r14_port_reference.rst). From release 1.5 sign-off reads the same library as the flat check (see Standard-cell
+Liberty).
 
 .. list-table:: Worst ``cmd_*`` and ``ro_*`` paths, flat timing check, slow corner
    :header-rows: 1
@@ -230,11 +231,12 @@ a partition pin group, in the closing build of release 1.3 at commit b242a08 (ru
 the slow corner these are 0.280 ns on hold into the partitions and 0.222 ns on setup out of them, and the setup
 margin also covers the derates left out of the setup arcs into the partitions, estimated at 0.25 ns. The margins
 include the difference between the two standard-cell Liberty copies (up to 0.201 ns on setup and 0.072 ns on
-hold at the slow corner), because sign-off reads the flow platform's copy and the flat check the kit's.
-On the hand-off views of release 1.4 (the ``zoom_off`` ECO), the closing build at commit c7e2f96 gave the
-same differences to the picosecond on hold into the partitions and on setup out of them, with the same
-library's part, so the margins stand (runs/r30_closing_build.rst, Sign-off against the flat check at the
-partition pins).
+hold at the slow corner), because sign-off read the flow platform's copy and the flat check the kit's.
+On the hand-off views of release 1.4, the closing build at commit c7e2f96 gave the same differences to the
+picosecond on hold into the partitions and on setup out of them, with the same library's part, so the margins
+stood (runs/r30_closing_build.rst, Sign-off against the flat check at the partition pins).
+These margins are those of release 1.4 and will be derived again on the release 1.5 views, which sign-off and
+the flat check time with one library.
 
 The views cannot carry the derate themselves, because ``write_timing_model`` has no option to keep it and a
 written check arc does not keep its clock and data parts apart. Two checks are not in the views at all and are
@@ -359,35 +361,76 @@ should take the larger figure of each row.
 Hand-off views
 --------------
 
-``make`` builds every view from a clean checkout.
+``make views`` writes every view below into build/handoff from the released layout of each level, which is its
+second ECO round (``eco2``) built from the RTL. ``make`` builds them from a clean checkout, and ``make
+signoff`` writes them first and adds the resolved constraints once sign-off has run. LEVEL stands for
+``rast_channel`` or ``aflao_rast``.
 
-.. list-table:: Hand-off views
+.. list-table:: Hand-off views, in build/handoff
    :header-rows: 1
-   :widths: 18 24 58
+   :widths: 40 45 15
 
    * - View
-     - Level
-     - Contents
-   * - GDS
-     - ``aflao_rast``
-     - the top with the four partition layouts merged
-   * - LEF
-     - ``aflao_rast``, ``rast_channel``
-     - abstracts with pins, obstructions and supply pins
-   * - Liberty
-     - ``aflao_rast``, ``rast_channel``
-     - timing models at the slow, typical and fast corners
-   * - netlist
-     - ``aflao_rast``, ``rast_channel``
-     - routed Verilog netlists with scan and clock trees
-   * - SPEF
-     - ``aflao_rast``, ``rast_channel``
-     - extracted parasitics at the slow and fast corners
-   * - SDC
-     - ``aflao_rast``, ``rast_channel``
-     - constraints for ``func``, ``bist`` and ``shift``, with the port budgets above
+     - File
+     - Make target
+   * - GDS, the top's with the four partition layouts merged
+     - ``LEVEL.gds``
+     - ``views``
+   * - LEF abstract with pins, obstructions and supply pins
+     - ``LEVEL.lef``
+     - ``views``
+   * - Liberty timing models at the slow, typical and fast corners, without a driving cell on ``clk``, on
+       sign-off's extraction
+     - ``LEVEL_{slow,typ,fast}.lib``
+     - ``views``
+   * - clock sinks beside each Liberty view, with the earliest, latest and mean arrival from ``clk``
+     - ``LEVEL_{slow,typ,fast}.clock``
+     - ``views``
+   * - routed Verilog netlist with scan and clock trees
+     - ``LEVEL.v``
+     - ``views``
+   * - SPEF at each corner that sign-off extracts
+     - ``LEVEL_{slow_1p08V_125C,typ_1p20V_25C,fast_1p32V_m40C}.spef``
+     - ``views``
+   * - constraint sources of each mode
+     - ``constraints/LEVEL.{func,bist,shift,clock,ports}.sdc``
+     - ``views``
+   * - resolved SDC of ``func``, ``bist`` and ``shift``, with the port budgets above
+     - ``LEVEL.{func,bist,shift}.sdc``
+     - ``handoff-sdc``, after sign-off
+   * - pin order by edge
+     - ``LEVEL.pins``
+     - ``views``
+   * - macro, BIST and scan map
+     - ``macro_map.rst``, also doc/macro_map.inc
+     - ``views``
+   * - spare islands of both levels
+     - ``spare_islands.rst``, also doc/spare_islands.inc
+     - ``views``
 
 Figures that rest on an abstract or a typical-only SRAM model are marked as estimates where they are reported.
+
+
+Standard-cell Liberty
+---------------------
+
+From release 1.5 every stage reads one standard-cell Liberty, the PDK's revision 0.1.4, at each corner:
+
+* $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+* $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+* $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+
+flow/common/liberty.mk gives these files to synthesis and its mapping, placement and repair, the clock tree,
+routing, both ECO rounds and the abstracts that write the Liberty views. Sign-off names the same files in a
+``[[corner]]`` entry per corner of signoff/rast_channel.toml and signoff/aflao_rast.toml, and the power
+scripts, the view clock check and the flat check read them too. The SRAM is timed everywhere by the kit's own
+Liberty (RM_IHPSG13_2P_1024x32_c2_bm_bist in $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib). The kit has no
+-40 C view of the SRAM, so its fast view at -55 C (``fast_1p32V_m55C``) stands in at the fast corner. The
+cells' LEF and GDS are still the flow platform's.
+
+Up to release 1.4 the flow and sign-off read the flow platform's revision 0.1.3 and the flat check 0.1.4.
+Revision 0.1.3 holds the same cells, with timing tables that differ in a few cells and nominal pin capacitances
+where 0.1.4 gives a range. A timing run on the hand-off views of release 1.5 should read revision 0.1.4.
 
 
 Pin order
@@ -501,7 +544,8 @@ fault-free partition both give the code 0, and ``mbist_fail[N]`` tells them apar
 The map below is generated from the routed netlists of both levels and the traced scan chains, and the fail
 bit and ``mbist_macro`` field of each macro are traced in the netlists from its collar's fail register to the
 top's ports. The chain columns give the partition chains that hold the registers of the collar and of the bank
-pipeline, followed by the top chains through that partition copy.
+pipeline, followed by the top chains through that partition copy. The copy below was written by the closing
+build of release 1.4 (runs/r30_closing_build.rst), and the release 1.5 closing build will write it again.
 
 .. include:: macro_map.inc
 
@@ -522,30 +566,16 @@ of the partition's 58 islands could each be spent without a register falling out
 layout. The islands of a partition lie at the same place in each of the four copies, turned with the copy as
 the pin order table gives.
 
-Release 1.4 adds CONTROL ``zoom_off`` to the partition in metal alone, and its cells must not be counted as free
-by a later fix. It uses the five spares below in every copy. The top's spares are all free.
+The method of a metal-only fix is kept in flow/common/metal_eco.tcl, with the rule above for choosing spares
+(runs/r29_zoom_off_eco.rst).
 
-.. list-table:: Spares used by release 1.4 in ``rast_channel``
-   :header-rows: 1
+Release 1.4 added CONTROL ``zoom_off`` to the partition in metal alone, with three spare flops of islands 54,
+53 and 49 and a NOR2 and an INV of island 49 in every copy (Aflao-RAST releases, Release 1.4). From release
+1.5 the bit is part of the RTL, and its registers are placed and stitched by the flow like every other
+register, so it takes no spare.
 
-   * - Island
-     - Cell
-     - Use
-   * - 54
-     - ``spare_54_sdfrbpq_1_0``
-     - CONTROL ``zoom_off``, shadow set
-   * - 53
-     - ``spare_53_sdfrbpq_1_0``
-     - CONTROL ``zoom_off``, committed set
-   * - 49
-     - ``spare_49_sdfrbpq_1_0``
-     - CONTROL ``zoom_off``, active set
-   * - 49
-     - ``spare_49_nor2_1_0``, ``spare_49_inv_1_0``
-     - the zoom view's trigger term held off while ``zoom_off`` is 1
-
-After the change, islands 49, 53 and 54 lack the whole mix, and every register still lies within 150 um of one
-of the other 55. The three new flops are on the partition's scan chains, which are now 471 to 474 flops long.
-The table below is generated from the released databases and lists the cells in use.
+The table below is generated from the released databases by ``make views`` and lists any cells in use. The copy
+here was written by the closing build of release 1.4 (runs/r30_closing_build.rst) and still shows the five
+spares of its ECO. It will be written again by the release 1.5 closing build.
 
 .. include:: spare_islands.inc

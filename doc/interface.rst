@@ -257,7 +257,7 @@ in the specification, section Configuration sets.
      -
      - ``[1]`` zoom_off
      - 0
-     - the zoom view takes no trigger (from release 1.4)
+     - the zoom view takes no trigger (release 1.4 on)
    * - 1
      - MAIN_RATIO
      - ``[31:0]`` U16.16
@@ -615,5 +615,6 @@ Release 1.0 has no CLEAR packet. It refuses opcode 4 like opcodes 0 and 5 to 15,
 opcode 4 is dropped and sets ``stat_cmd_error``, which then falls only at reset. Release 1.1 added CLEAR as a
 change to the routed release 1.0 top. From release 1.2 on it is part of the RTL.
 
-Release 1.4 adds CONTROL bit 1, ``zoom_off``, as a metal-only change to the routed release 1.3 partition.
-Releases up to 1.3 ignore the bit. A host that writes CONTROL = 1 sees the same behaviour in every release.
+Release 1.4 added CONTROL bit 1, ``zoom_off``, as a metal-only change to the routed release 1.3 partition.
+From release 1.5 on it is part of the RTL, with the same behaviour and register map. Releases up to 1.3
+ignore the bit. A host that writes CONTROL = 1 sees the same behaviour in every release.

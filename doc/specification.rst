@@ -144,12 +144,13 @@ COMMIT. A second COMMIT before the first has completed reloads the committed set
 active set then switches once, to the later values. After reset all three sets hold the reset values of the
 register map, so drawing is disabled and both ratios are 2.0.
 
-CONTROL holds two bits, ``enable`` and, from release 1.4, ``zoom_off``. Both are written together by a write to
-address 0 and move through the three sets together. The three ``zoom_off`` registers (``shadow_zoom_off``,
-``committed_zoom_off`` and ``active_zoom_off``) sit beside the settings structure of ``channel_config``
-rather than inside it, because they were added in metal to the release 1.3 partition, whose register names and
-bit indices must stay as they are. They share the gated clocks of the CONTROL shadow register, the committed
-set and the active set.
+CONTROL holds two bits, ``enable`` and ``zoom_off``. Both are written together by a write to address 0 and
+move through the three sets together. The three ``zoom_off`` registers (``shadow_zoom_off``,
+``committed_zoom_off`` and ``active_zoom_off``) sit beside the settings structure of ``channel_config`` rather
+than inside it, so that the bit indices of the shadow, committed and active sets, which the scan map, the
+mutant proofs and the integration notes name, stay as they were before the bit was added. They share the
+gated clocks of the CONTROL shadow register, the committed set and the active set. Release 1.4 added the bit
+in metal to the routed release 1.3 partition, and from release 1.5 it is part of the RTL.
 
 Because the switch waits until both views are idle, one active set serves two views that accept triggers
 independently, and no sweep is ever drawn with a mix of old and new settings.
@@ -1241,8 +1242,9 @@ is recorded with that reason in the run records.
 
 Release 1.1 added the CLEAR packet to the command decoder as a functional ECO on the routed release 1.0 top.
 Release 1.2 is a full rebuild of both levels, and its RTL holds the CLEAR packet in rtl/command_decoder.sv.
-Releases 1.0 and 1.1 are rebuilt from their own commits (README).
 
-Release 1.4 adds CONTROL bit 1 (``zoom_off``) to ``channel_config`` and ``window_control`` as a metal-only ECO
-on the routed release 1.3 partition. The partition's ports and the top's RTL are unchanged.
+Release 1.4 added CONTROL bit 1 (``zoom_off``) to ``channel_config`` and ``window_control`` as a metal-only ECO
+on the routed release 1.3 partition. In release 1.5 the bit is part of the RTL of ``channel_config``,
+``window_control`` and ``rast_channel``, and both levels are rebuilt from it. The partition's ports and the
+top's RTL are unchanged. Every earlier release is rebuilt from its own commit (Aflao-RAST releases).
 

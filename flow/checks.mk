@@ -161,3 +161,32 @@ boundary-compare:
 	python3 scripts/boundary_compare.py --signoff $(BOUNDARY_OUT)/*.txt \
 	  --flat $(CHECKS_OUT)/flat_timing/{func,bist,shift}.{slow,fast}/boundary.txt $(CHECKS_OUT)/flat_timing/func.typ/boundary.txt \
 	  | tee $(BOUNDARY_OUT)/compare.txt
+
+# the flow's cell Liberty (PDK 0.1.4) against the platform's (0.1.3) and the platform's cell LEF
+LIBERTY_COMPARE_OUT ?= build/liberty_compare
+pin_removed_reason = '^LIBERTY COMPARE FAIL slow_1p08V_125C: .*pin sg13g2_dfrbp_1/Q_N only in old'
+pin_removed_lef = '^difference corner=slow_1p08V_125C lef: LEF pin sg13g2_dfrbp_1/Q_N not in new'
+
+.PHONY: liberty-compare
+liberty-compare:
+	mkdir -p $(LIBERTY_COMPARE_OUT)
+	python3 scripts/liberty_compare.py --out $(LIBERTY_COMPARE_OUT) >$(LIBERTY_COMPARE_OUT)/liberty_compare.log 2>&1; \
+	  status=$$?; grep -E '^liberty_compare corner=\S+ revisions|^difference|^LIBERTY COMPARE' $(LIBERTY_COMPARE_OUT)/liberty_compare.log; \
+	  exit $$status
+
+# passes only when the comparison fails on the removed pin, both against 0.1.3 and against the LEF
+.PHONY: liberty-compare-bad-input
+liberty-compare-bad-input:
+	mkdir -p $(LIBERTY_COMPARE_OUT)/bad
+	python3 tests/cases/liberty_compare_pin_removed/remove_pin.py \
+	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	  $(LIBERTY_COMPARE_OUT)/bad/sg13g2_stdcell_slow_1p08V_125C.lib
+	@log=$(LIBERTY_COMPARE_OUT)/bad/liberty_compare.log; \
+	if python3 scripts/liberty_compare.py --new $(LIBERTY_COMPARE_OUT)/bad --corner slow_1p08V_125C \
+	    --out $(LIBERTY_COMPARE_OUT)/bad/report >$$log 2>&1; then \
+	  echo "bad input liberty_compare_pin_removed: FAIL, the check passed"; exit 1; \
+	elif reason=$$(grep -m1 -E $(pin_removed_reason) $$log) && grep -q -E $(pin_removed_lef) $$log; then \
+	  echo "bad input liberty_compare_pin_removed: failed as expected: $$reason"; \
+	else \
+	  echo "bad input liberty_compare_pin_removed: FAIL, the check failed for another reason, see $$log"; exit 1; \
+	fi

@@ -1,0 +1,350 @@
+Aflao-RAST releases
+===================
+
+A release of Aflao-RAST is one commit of this repository from which both levels, ``rast_channel`` and
+``aflao_rast``, are built and signed off by a single ``make -j2 signoff``. A release is signed off only when
+the machine's ``signoff`` command ends in ``SIGNOFF PASS`` on every configuration that the release builds, in
+its closing build. That build runs in a fresh clone of the release commit with build/ a link to an empty
+folder. Its record is kept in runs/, and the rows that ``signoff run --record`` writes are kept in
+runs/signoff.csv, which holds those of the latest closing build.
+
+.. list-table:: Releases
+   :header-rows: 1
+   :widths: 8 12 14 12 22 32
+
+   * - Release
+     - Rebuild from
+     - Closing build at
+     - Records at
+     - Run record
+     - Change
+   * - 1.0
+     - 552a283
+     - 2383d61
+     - 552a283
+     - runs/r12_closing.rst
+     - first release, both levels signed off
+   * - 1.1
+     - 242b7c2
+     - 59d2478
+     - 242b7c2
+     - runs/r15_status_clear.rst
+     - CLEAR packet of the command link, as a functional ECO on the routed release 1.0 top
+   * - 1.2
+     - 588d246
+     - 588d246
+     - 18efa42
+     - runs/r21_closing_build.rst
+     - CLEAR folded into the RTL, clock leaves sized, readout slots gated, partition tree balanced
+   * - 1.3
+     - b242a08
+     - b242a08
+     - 222a3df
+     - runs/r27_closing_build.rst
+     - spare islands at both levels, views without the clock driving cell, spine balanced to the
+       partition's mean
+   * - 1.4
+     - c7e2f96
+     - c7e2f96
+     - a3e6788
+     - runs/r30_closing_build.rst
+     - CONTROL ``zoom_off`` as a metal-only ECO on the routed release 1.3 partition, in five spare cells
+   * - 1.5
+     - in progress
+     - not run
+     -
+     - to follow
+     - CONTROL ``zoom_off`` folded into the RTL, one standard-cell Liberty (PDK revision 0.1.4) at every
+       stage
+
+.. list-table:: Sign-off of each release
+   :header-rows: 1
+
+   * - Release
+     - Configurations, checks passed
+     - With ``--release``
+     - ``power_mw``, partition and whole design
+   * - 1.0
+     - ``rast_channel`` 29, ``aflao_rast`` 30
+     - 30, 31
+     - 48.22, 213.93
+   * - 1.1
+     - ``rast_channel`` 29, ``aflao_rast`` 30, ``aflao_rast_status_clear`` 31
+     - 30, 31, 32
+     - 48.222, 213.927 (``aflao_rast_status_clear``)
+   * - 1.2
+     - ``rast_channel`` 29, ``aflao_rast`` 30
+     - 30, 31
+     - 39.745, 176.808
+   * - 1.3
+     - ``rast_channel`` 29, ``aflao_rast`` 30
+     - 30, 31
+     - 39.676, 176.379
+   * - 1.4
+     - ``rast_channel`` 29 and ``aflao_rast`` 30 (release 1.3), ``rast_channel_zoom_off`` 30,
+       ``aflao_rast_zoom_off`` 31
+     - 31, 32 (the ``zoom_off`` configurations)
+     - 39.677, 176.382
+
+The power goals of 42.0 and 188.0 mW apply from release 1.2 on. Each figure is given by the run record of its
+release.
+
+
+Rebuilding a release
+--------------------
+
+An older release is rebuilt from its own commit, because later commits change the RTL, the flow or the
+sign-off configurations. The steps are:
+
+1. Clone the repository and check out the commit in the column "Rebuild from" above.
+2. Make build/ a link to an empty folder. From release 1.2 on, the closing builds had the locked files copied
+   in, so that sign-off's ``lock`` check compared them, and a rebuild should do the same.
+3. Run ``make -j2 signoff FLOW_CORES=8``.
+
+A stage repeats its result exactly only at the thread count of the closing build, which was 8 flow threads
+for every release. Releases 1.1 and 1.4 are ECOs on an earlier layout, so their commits build that layout first
+(release 1.0 and release 1.3) and then the ECO. The commit of the release must be used, not a later one,
+because release 1.2 removed the ECO stages of release 1.1 and release 1.5 those of release 1.4.
+
+
+Release 1.0
+-----------
+
+Release 1.0 is the first release. The RTL was frozen at commit d485a6a, and both levels were routed, repaired
+in two ECO rounds and signed off on it. The closing build at 2383d61 took 3 h 12 min from synthesis to the
+netlist bench and reproduced every figure of the earlier two-pass build at 7231000, whose flow files it
+shares. The record that its sign-off runs wrote equals the committed one value for value. Release 1.0 refuses
+opcode 4 of the command link, so ``stat_cmd_error`` falls only at reset.
+
+
+Release 1.1
+-----------
+
+Release 1.1 adds the CLEAR packet (opcode 4), a header-only packet that clears ``stat_cmd_error``. It is a
+functional ECO, ``status_clear``, on the routed release 1.0 top. Nine gates are added in
+``u_command_decoder`` next to the flag register, no cell is moved, removed or resized, and 35 nets are routed
+again. The RTL and testbench changes were kept as patches in eco/status_clear/ that make applied to a copy
+under build/, so ``make`` still built release 1.0 exactly and ``make views-status_clear`` built the views of
+release 1.1. The partition is that of release 1.0. The closing build at 59d2478 took 4 h 21 min and rebuilt
+release 1.0 with the layouts and figures of its own closing build before the ECO.
+
+
+Release 1.2
+-----------
+
+Release 1.2 is a full rebuild of both levels that recovers power on the sustained workload at the typical
+corner, against goals of at most 42.0 mW for the partition and 188.0 mW for the whole design. The CLEAR packet
+is part of rtl/command_decoder.sv, and the testbench and model are those of release 1.1. Every clock tree leaf
+that drives register clock pins alone is sized from ``sg13g2_buf_16`` to ``sg13g2_buf_4`` after the tree is
+built, and each bank's five readout slots in the partition sit behind one clock gate
+(runs/r17_power_changes.rst). The change was reviewed as P1 to P6 (design review, Review of the release 1.2
+power change). The first build of
+these changes, at 78afaef, missed the flat check's clock skew (runs/r19_closing_build.rst). The partition's
+tree is therefore balanced after the fanout split and the leaf sizing (runs/r20_clock_balance.rst), and the
+top's ``func`` and ``bist`` constraints hold the held BIST mode register at the mode's value, with a proof
+(``make mode-proofs``). The closing build at 588d246 ran to its end in 2 h 10 min, and the partition and the
+whole design take 17.6% and 17.4% less power than in release 1.1.
+
+
+Release 1.3
+-----------
+
+Release 1.3 is a full rebuild of both levels with the function, outline, floorplan and every target of
+release 1.2. It adds islands of spare cells to both levels for metal-only fixes (runs/r24_spare_islands.rst).
+The timing views are written from constraints without the driving cell that the flow puts on ``clk``, on
+sign-off's extraction of the hand-off layout, and the top's spine is balanced to the partition's mean sink
+arrival, which the abstract writes beside each view (runs/r25_views_spine.rst). A trial on the routed
+partition wired two spares into a live net in metal alone, and sign-off's ``frozen`` check passed on it
+(runs/r26_metal_trial.rst). The testbench, model and limits are those of release 1.2.
+
+The closing build is not one uninterrupted run. It started at 94e2dbf and stopped in ``views``, because the
+macro map counted the spare flops as unchained scan flops. Commit b242a08 mended that and the abstract of a
+placed stage, neither of which is an input of a layout stage, and the build ran again in the same clone. Every
+flow stage was kept by its stamp, and both sign-off runs, the views and every check ran again to the end. CI
+passed at b242a08 with 8 of 8 steps.
+
+
+Release 1.4
+-----------
+
+Release 1.4 adds CONTROL bit 1, ``zoom_off``, which stops the zoom view of a channel from taking triggers
+(specification, Configuration sets and Trigger acceptance). The change is made on the routed release 1.3
+partition in spare cells and metal alone. Three spare flops hold the bit in the shadow, committed and active
+sets, and a spare NOR2 and INV hold the zoom view's trigger term off. No cell is added, removed, moved or
+resized, and 22 nets are routed again (runs/r29_zoom_off_eco.rst). The top's own layout is that of release
+1.3, with the changed partition merged into its GDS. The RTL, model and bench stayed at release 1.3 in rtl/,
+model/ and tb/, and the change was kept as patches in eco/zoom_off/ that make applied to a copy
+(build/zoom_off/src). ``make`` therefore built the databases of release 1.3 first.
+
+.. list-table:: Spares used by release 1.4 in every ``rast_channel`` copy
+   :header-rows: 1
+
+   * - Island
+     - Cell
+     - Use
+   * - 54
+     - ``spare_54_sdfrbpq_1_0``
+     - CONTROL ``zoom_off``, shadow set
+   * - 53
+     - ``spare_53_sdfrbpq_1_0``
+     - CONTROL ``zoom_off``, committed set
+   * - 49
+     - ``spare_49_sdfrbpq_1_0``
+     - CONTROL ``zoom_off``, active set
+   * - 49
+     - ``spare_49_nor2_1_0``, ``spare_49_inv_1_0``
+     - the zoom view's trigger term held off while ``zoom_off`` is 1
+
+These are 5 of the partition's 928 spare cells. The 923 left include 55 of the 58 partition islands with the
+whole mix, and all 432 cells of the top's 27 islands are free. The three new flops are on the partition's scan
+chains, which are 471 to 474 flops long.
+
+The closing build ran once, uninterrupted, in a fresh clone of c7e2f96 from 07:25 to 09:19 UTC on 2026-12-24
+(1 h 53 min). It built and signed off release 1.3, applied the patches, ran the ECO on the partition's hand-off
+database, and signed off both ECO configurations. The frozen tables and the ECO goals passed, and every
+project check passed on the ECO netlists. The commits after c7e2f96, up to e79db81, add only records,
+documents, the sign-off rows that ``--record`` wrote, and the generated copies doc/macro_map.inc and
+doc/spare_islands.inc of that build. CI (``bash .ci/run``) passed at c7e2f96 and again at a3e6788, the commit
+of the records, each in a fresh clone with an empty HOME, with 9 passed and 0 failed.
+
+The table below gives both releases from that build. The flat figures of release 1.3 are those of
+runs/r27_closing_build.rst. Slacks are given slow / typical / fast, the worst of the three modes.
+
+.. list-table:: Targets of releases 1.3 and 1.4, closing build of release 1.4
+   :header-rows: 1
+   :widths: 22 22 26 30
+
+   * - Target
+     - Required
+     - Release 1.3
+     - Release 1.4
+   * - power on the workload, typical corner (``power_mw``)
+     - at most 42.0 (partition), 188.0 (whole design)
+     - 39.676 and 176.379
+     - 39.677 and 176.382, the partition 50.07 with the tied SRAM enables (an estimate on release 1.3,
+       integration notes, Power)
+   * - clock network power (``clock_power_mw``)
+     - at most 10.5 (partition), 6.5 (top)
+     - 9.803 and 5.744
+     - 9.804 and 5.744
+   * - metal ECO cells added, removed, moved, resized, and nets rerouted
+     - 0, and at most 30 (partition), 0 (top)
+     - no metal ECO
+     - 0, 0, 0, 0, and 22 (partition), 0 (top)
+   * - metal ECO frozen tables
+     - no change
+     - no metal ECO
+     - 0 changes in the partition's base layers, placement, pins, pin order, outline and ports, and in these,
+       the netlist, the clock tree and every layer of the top
+   * - testbench on RTL
+     - all pass
+     - 12 runs pass
+     - 12 runs pass on the patched RTL and bench, with the 4 ``zoom_off`` tests appended to them. The
+       unpatched locked bench passed on the patched RTL in the development run that wrote the patches.
+   * - columns per cycle, dropped samples, readout cycles, BIST cycles
+     - 2.0, 0, 8,192, at most 11,000
+     - 2.0, 0, 8,192, 10,263
+     - 2.0, 0, 8,192, 10,263 on RTL and on the routed netlists
+   * - coverage and mutants
+     - 90%, and 85% of 30 and 70% of 20
+     - partition 93.3% and 80%, top 90% and 90%
+     - partition 90% and 85%, top 90% and 95%, partition lines 98.5% and branches 98.1%
+   * - setup, each level, sign-off (ns)
+     - no violation
+     - partition +0.207 / +1.558 / +2.291, top +0.259 / +1.772 / +2.650
+     - the same
+   * - hold, each level, sign-off (ns)
+     - no violation
+     - partition +0.267 / +0.175 / +0.099, top +0.446 / +0.263 / +0.150
+     - partition +0.267 / +0.145 / +0.064, top +0.446 / +0.263 / +0.150
+   * - flat timing across both levels (ns)
+     - no violation
+     - setup +0.071 / +1.612 / +2.515, hold +0.263 / +0.152 / +0.072
+     - setup +0.076 / +1.611 / +2.516, hold +0.234 / +0.113 / +0.039
+   * - clock insertion and skew across both levels
+     - 5.1 ns and 0.6 ns
+     - 3.903 and 0.515 ns (slow)
+     - 3.903 and 0.515 ns (slow), skew 0.353 ns typical and 0.258 ns fast
+   * - spine registers against partition registers, flat check
+     - 0.15 ns
+     - 0.065 / 0.078 / 0.067 ns
+     - 0.065 / 0.078 / 0.067 ns
+   * - partition views' clock tree paths against an OpenSTA session
+     - within 20 ps at each corner
+     - 0.000 ns at each corner
+     - 0.000 ns at each corner, written mean within 1 ps
+   * - spare reach, every register to a full island
+     - 150 um
+     - 137.7 um (partition), 138.2 um (top)
+     - 138.8 um (partition), 138.2 um (top)
+   * - hold buffers
+     - under 10% of cell area
+     - 5.80% partition, 0.41% top, 5.26% design
+     - the same
+   * - scan chains
+     - at most 500 flops, within 10%, shift through all
+     - 44 chains of 471 to 493 flops
+     - 44 chains of 471 to 493 flops, partition chains 471 to 474
+   * - outlines (``die_area_um2``)
+     - at most 2,890,000 and 13,180,000 um2
+     - 2,883,125 and 13,174,300
+     - unchanged
+   * - IR drop
+     - 1.5% per level
+     - 0.038% and 0.074%
+     - 0.038% and 0.074%
+   * - DRC, LVS, antenna
+     - clean
+     - clean at both levels, strict antenna deck clean
+     - clean at both levels, strict antenna deck without a marker on either ECO GDS
+   * - four-state check, floorplan check
+     - pass
+     - pass
+     - pass on the patched RTL and the ECO databases
+   * - hand-off views
+     - built by make
+     - built
+     - built by ``make views`` from the ECO databases
+
+Several properties of release 1.4 come from the ECO itself:
+
+* The new scan path from ``u_window/g_view[0].even_position[23]`` into the SCD pin of
+  ``spare_54_sdfrbpq_1_0`` is the worst hold path of the partition and of the flat check at the fast corner
+  (+0.064 ns in sign-off, +0.039 ns in the flat check). No spare buffer was spent on it, since it does not
+  miss.
+* The partition's clock skew in sign-off rose from 0.171 to 0.210 ns. Which sink pair sets it was not traced.
+* ``power-breakdown`` and ``power-corners`` read the release 1.3 sign-off run of the partition. The ECO
+  changed the partition's power by 0.001 mW in sign-off.
+* ``make mutant-proofs`` read rtl/, which stayed at release 1.3. The proofs that read the patched files (p98,
+  p0k and p32) passed on the patched RTL in a development run only. The reason for top survivor 107 was
+  written for release 1.3's expression, before the patch added the ``zoom_off`` term to it.
+* The flow and sign-off read the flow platform's standard-cell Liberty (revision 0.1.3), and the flat check
+  the PDK's (0.1.4), as in earlier releases (runs/r14_port_reference.rst). On the ECO's views the boundary
+  differences and their library part equal those of release 1.3 (runs/r28_boundary_split.rst), so the
+  margin on partition arcs of the integration notes stands.
+
+
+Release 1.5
+-----------
+
+Release 1.5 is in progress. It has not been built or signed off, and no figure of it exists yet.
+
+CONTROL ``zoom_off`` is part of the RTL (870adb5). rtl/channel_config.sv holds the shadow, committed and
+active ``zoom_off`` registers beside the settings structure, and rtl/window_control.sv gates the zoom view's
+trigger acceptance by ``enable && !zoom_off``. The flow therefore places the three registers and stitches
+them by the normal scan step, so they take no spare. The patches in eco/zoom_off/, the
+``zoom_off`` make stages and scripts, and the two ``zoom_off`` sign-off configurations are removed. The
+released layout of each level is again its second ECO round (``eco2``) built from the RTL, which the views,
+the checks, the strict antenna deck, the hand-off SDCs, the netlist bench and the power scripts read. The
+testbench and model are those of release 1.4, and the netlist bench runs ``bist``, ``workload``,
+``status_clear`` and the four ``zoom_off`` tests. CI has eight steps, since the step of the partition's
+``zoom_off`` configuration is removed. The metal-only ECO method stays in flow/common/metal_eco.tcl, with the
+spare choice rule of runs/r29_zoom_off_eco.rst, as the block's method for its next metal ECO.
+
+Every stage reads one standard-cell Liberty, the PDK's revision 0.1.4 (e2520d2). Before, the flow and
+sign-off read the flow platform's revision 0.1.3 and the flat check 0.1.4. The stages and files are listed in
+the integration notes, section Standard-cell Liberty.
+
+The release still needs both levels rebuilt from the RTL with ``zoom_off`` on that Liberty, the margin on
+partition arcs derived again on the new views, the kit's extra DRC rules run on both GDS, and the closing
+build with its record.
