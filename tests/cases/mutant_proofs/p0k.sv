@@ -7,6 +7,7 @@ module p0k (
   input  logic        smp_trig,
   input  logic [1:0]  smp_trig_pos,
   input  logic        enable,
+  input  logic        zoom_off,
   input  logic [31:0] main_ratio,
   input  logic [31:0] zoom_ratio,
   input  logic [15:0] main_delay,
@@ -15,9 +16,9 @@ module p0k (
   input  logic        rd_hold
 );
   window_control u_window (
-    .clk, .rst_n, .bist_mode, .smp_data, .smp_trig, .smp_trig_pos, .enable, .main_ratio, .zoom_ratio,
-    .main_delay, .zoom_delay, .commit_pending, .rd_hold, .window_data (), .main_first (), .main_last (),
-    .main_column (), .zoom_first (), .zoom_phase (), .zoom_column (), .idle_all (), .idle_held ()
+    .clk, .rst_n, .bist_mode, .smp_data, .smp_trig, .smp_trig_pos, .enable, .zoom_off, .main_ratio,
+    .zoom_ratio, .main_delay, .zoom_delay, .commit_pending, .rd_hold, .window_data (), .main_first (),
+    .main_last (), .main_column (), .zoom_first (), .zoom_phase (), .zoom_column (), .idle_all (), .idle_held ()
   );
 
   logic first = 1'b1;

@@ -8,6 +8,7 @@ module p32 (
   input  logic        smp_trig,
   input  logic [1:0]  smp_trig_pos,
   input  logic        enable,
+  input  logic        zoom_off,
   input  logic [31:0] main_ratio,
   input  logic [31:0] zoom_ratio,
   input  logic [15:0] main_delay,
@@ -22,16 +23,16 @@ module p32 (
   logic        idle_all [2], idle_held [2];
 
   window_control u_design (
-    .clk, .rst_n, .bist_mode, .smp_data, .smp_trig, .smp_trig_pos, .enable, .main_ratio, .zoom_ratio,
-    .main_delay, .zoom_delay, .commit_pending, .rd_hold, .window_data (window_data[0]),
+    .clk, .rst_n, .bist_mode, .smp_data, .smp_trig, .smp_trig_pos, .enable, .zoom_off, .main_ratio,
+    .zoom_ratio, .main_delay, .zoom_delay, .commit_pending, .rd_hold, .window_data (window_data[0]),
     .main_first (main_first[0]), .main_last (main_last[0]), .main_column (main_column[0]),
     .zoom_first (zoom_first[0]), .zoom_phase (zoom_phase[0]), .zoom_column (zoom_column[0]),
     .idle_all (idle_all[0]), .idle_held (idle_held[0])
   );
 
   window_control_m32 u_mutant (
-    .clk, .rst_n, .bist_mode, .smp_data, .smp_trig, .smp_trig_pos, .enable, .main_ratio, .zoom_ratio,
-    .main_delay, .zoom_delay, .commit_pending, .rd_hold, .window_data (window_data[1]),
+    .clk, .rst_n, .bist_mode, .smp_data, .smp_trig, .smp_trig_pos, .enable, .zoom_off, .main_ratio,
+    .zoom_ratio, .main_delay, .zoom_delay, .commit_pending, .rd_hold, .window_data (window_data[1]),
     .main_first (main_first[1]), .main_last (main_last[1]), .main_column (main_column[1]),
     .zoom_first (zoom_first[1]), .zoom_phase (zoom_phase[1]), .zoom_column (zoom_column[1]),
     .idle_all (idle_all[1]), .idle_held (idle_held[1])

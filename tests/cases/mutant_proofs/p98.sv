@@ -23,14 +23,14 @@ module p98 (
 
   channel_config u_config (
     .clk, .rst_n, .scan_en, .bist_mode, .cfg_we, .cfg_addr, .cfg_wdata, .idle_all, .idle_held,
-    .enable (), .main_ratio (), .zoom_ratio (), .main_delay (), .zoom_delay (), .gain (), .offset (),
-    .commit_pending (), .drained_all (), .drained_held (drained_held)
+    .enable (), .zoom_off (), .main_ratio (), .zoom_ratio (), .main_delay (), .zoom_delay (), .gain (),
+    .offset (), .commit_pending (), .drained_all (), .drained_held (drained_held)
   );
 
   channel_config_m98 u_mutant_config (
     .clk, .rst_n, .scan_en, .bist_mode, .cfg_we, .cfg_addr, .cfg_wdata, .idle_all, .idle_held,
-    .enable (), .main_ratio (), .zoom_ratio (), .main_delay (), .zoom_delay (), .gain (), .offset (),
-    .commit_pending (), .drained_all (), .drained_held (mutant_drained_held)
+    .enable (), .zoom_off (), .main_ratio (), .zoom_ratio (), .main_delay (), .zoom_delay (), .gain (),
+    .offset (), .commit_pending (), .drained_all (), .drained_held (mutant_drained_held)
   );
 
   readout_buffer u_readout (
