@@ -49,11 +49,11 @@
       "+test=workload",
       "+test=bist",
       "+test=bist_fault",
-      "+test=reset",
+      "+test=reset,zoom_off_reset",
       "+test=commands,status_clear",
-      "+test=settings",
-      "+test=arming",
-      "+test=merge",
+      "+test=settings,zoom_off_commit",
+      "+test=arming,zoom_off_sustained",
+      "+test=merge,zoom_off_control",
       "+test=backpressure",
       "+test=slow_timebase",
       "+test=pipeline",
