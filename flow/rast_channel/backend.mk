@@ -33,4 +33,10 @@ export REPAIR_MAX_WIRE_LENGTH = 600
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/rast_channel/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/common/post_global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+# The kit's deck without credit for a diode joined only through a higher metal read the
+# input of a reset-tree buffer (fanout5236/A) at a cumulative ratio of 200.25 against 200 in
+# the first release 1.5 build, where the router's checker passed it. Antenna repair in the
+# ECO rounds aims this far (percent) below every limit, as at the top
+# (flow/common/antenna_margin.tcl).
+export ANTENNA_RATIO_MARGIN = 10
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
