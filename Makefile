@@ -179,6 +179,23 @@ strict-antenna-rast_channel: rast_channel-eco2
 strict-antenna-aflao_rast: aflao_rast-eco2
 	scripts/strict_antenna.sh $(RELEASE_aflao_rast)/6_final.gds aflao_rast build/strict_antenna
 
+# the kit's extra DRC rules on the released GDS of each level
+# The sign-off configurations leave them out (extra_rules = false, with the measured run time
+# as the reason), so a copy of each with them turned on is written at run time. DRC_EXTRA_ARGS
+# can point the copy at another build's layout, for example -D layout=... for the partition.
+DRC_EXTRA_OUT = build/drc_extra
+DRC_EXTRA_ARGS ?=
+DRC_EXTRA_JOBS ?= 4
+
+.PHONY: drc-extra drc-extra-rast_channel drc-extra-aflao_rast
+drc-extra: drc-extra-rast_channel drc-extra-aflao_rast
+
+drc-extra-rast_channel drc-extra-aflao_rast: drc-extra-%:
+	mkdir -p $(DRC_EXTRA_OUT)
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/$*.toml >$(DRC_EXTRA_OUT)/$*_extra_rules.toml
+	grep -q '^extra_rules = true$$' $(DRC_EXTRA_OUT)/$*_extra_rules.toml
+	signoff run $(DRC_EXTRA_OUT)/$*_extra_rules.toml $(DRC_EXTRA_ARGS) --only drc -j $(DRC_EXTRA_JOBS) --out build/signoff/$*_extra_rules
+
 # The mode SDCs place the port budgets at the mean clock arrival through the sign-off
 # command's at_mean_arrival, so the hand-off takes each mode's constraints as the sign-off
 # run resolved and wrote them (write_sdc, with the reference pin that it chose).

@@ -311,8 +311,8 @@ committed and active sets like ``enable``, and while it is set in the active set
 trigger. The cases below follow the bit through commits, readouts, mode changes and resets. Z8 and Z10 are
 limits of what the testbench can see, and every other case shows no fault. The four ``zoom_off`` tests run
 from their own reset behind one of the release 1.3 tests, because the bench is limited to twelve runs. The
-covering tests ran on the release 1.4 RTL, and the release 1.5 closing build will run them on the folded
-RTL.
+covering tests ran on the release 1.4 RTL, and the release 1.5 closing build ran them again on the folded
+RTL and on the routed netlists of both levels (runs/r32_closing_build.rst).
 
 .. list-table:: Cases of the zoom_off change
    :header-rows: 1
@@ -417,4 +417,4 @@ for it.
      - Every stage reads the PDK's revision 0.1.4: synthesis, placement, the clock tree, routing, the ECO
        rounds, the views, sign-off, the power scripts and the flat check (integration notes, Standard-cell
        Liberty).
-     - release 1.5 closing build (record to follow)
+     - release 1.5 closing build, runs/r31_liberty_rebuild.rst and runs/r32_closing_build.rst

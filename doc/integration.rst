@@ -217,32 +217,33 @@ must add the margins below to every setup and hold check on an arc through a par
      - Setup
      - Hold
    * - slow
-     - 0.30 ns
-     - 0.30 ns
+     - 0.20 ns
+     - 0.20 ns
    * - typical
-     - 0.20 ns
-     - 0.20 ns
-   * - fast
      - 0.15 ns
+     - 0.15 ns
+   * - fast
+     - 0.10 ns
      - 0.15 ns
 
-Each margin covers the largest amount by which the top's sign-off read more slack than the flat timing check on
-a partition pin group, in the closing build of release 1.3 at commit b242a08 (runs/r28_boundary_split.rst). At
-the slow corner these are 0.280 ns on hold into the partitions and 0.222 ns on setup out of them, and the setup
-margin also covers the derates left out of the setup arcs into the partitions, estimated at 0.25 ns. The margins
-include the difference between the two standard-cell Liberty copies (up to 0.201 ns on setup and 0.072 ns on
-hold at the slow corner), because sign-off read the flow platform's copy and the flat check the kit's.
-On the hand-off views of release 1.4, the closing build at commit c7e2f96 gave the same differences to the
-picosecond on hold into the partitions and on setup out of them, with the same library's part, so the margins
-stood (runs/r30_closing_build.rst, Sign-off against the flat check at the partition pins).
-These margins are those of release 1.4 and will be derived again on the release 1.5 views, which sign-off and
-the flat check time with one library.
+The margins come from the release 1.5 closing build at 39103d5 (runs/r32_closing_build.rst), in which sign-off,
+the views and the flat check read the same standard-cell Liberty, so no part of them is owed to the library any
+more. ``make boundary-compare`` found the top's sign-off more optimistic than the flat check by at most 0.033 /
+0.022 / 0.017 ns on setup out of the partitions and 0.028 / 0.025 / 0.024 ns on hold out of them (slow /
+typical / fast), and by 0.105 / 0.127 / 0.124 ns on hold into them in ``func`` and ``bist`` and 0.188 ns in
+``shift`` at the slow corner. The arcs into a partition leave out the 5% derates on the partition's own clock
+tree (view clock paths up to 1.980 / 1.288 / 0.913 ns) and on its data path from the pin to the register (about
+1.76 / 1.12 / 0.74 ns, runs/r28_boundary_split.rst), together about 0.19 / 0.12 / 0.08 ns. Each margin covers
+the larger of the measured difference and that estimate at its corner, rounded up to 0.05 ns.
 
 The views cannot carry the derate themselves, because ``write_timing_model`` has no option to keep it and a
-written check arc does not keep its clock and data parts apart. Two checks are not in the views at all and are
-timed by the flat check only. The release of ``rst_n`` into each partition's reset synchronizer has no hold arc
-in the view (+0.688 ns at the fast corner, flat), and in ``shift`` the 20 ns bound on ``rst_n`` ignores clock
-latency, which the view's arc cannot leave out (+11.657 ns at the slow corner, flat).
+written check arc does not keep its clock and data parts apart. The top's sign-off therefore stays up to 0.188 ns
+from the flat check on partition arcs, more than 50 ps, and the margin stands in for it. Two checks are not in
+the views at all and are timed by the flat check only. The release of ``rst_n`` from the top's synchronizer
+(``u_test_control/u_reset_sync/stage2``) into each partition's reset synchronizer (``u_reset_sync/stage1``) has
+no hold arc in the view, and the flat check gives it +2.158 / +1.238 / +0.732 ns of removal slack. In ``shift``
+the 20 ns bound on ``rst_n`` ignores clock latency, which the view's arc cannot leave out (+10.091 ns at the slow
+corner, flat).
 
 
 Reset and mode sequencing
@@ -300,9 +301,9 @@ Power
 -----
 
 Power of one ``rast_channel`` on the sustained workload (the testbench's ``workload`` run, ``func``, 100 MHz), from
-the sign-off extraction of the release 1.3 closing build at b242a08 (``make power-corners``,
-runs/r27_closing_build.rst). The whole design takes 176.38 mW at the typical corner, of which the top's own
-cells are 17.67 mW.
+the sign-off extraction of the release 1.5 closing build at 39103d5 (``make power-corners``,
+runs/r32_closing_build.rst). The whole design takes 179.09 mW at the typical corner, of which the top's own
+cells are 17.70 mW.
 
 .. list-table:: ``rast_channel`` power on the workload (mW)
    :header-rows: 1
@@ -314,21 +315,21 @@ cells are 17.67 mW.
      - leakage
      - of which SRAM
    * - slow (1.08 V, 125 C)
-     - 31.64
-     - 26.91
-     - 4.68
+     - 32.15
+     - 27.19
+     - 4.91
      - 0.049
      - 10.87
    * - typical (1.20 V, 25 C)
-     - 39.66
-     - 33.99
-     - 5.66
+     - 40.33
+     - 34.35
+     - 5.97
      - 0.010
      - 14.07
    * - fast (1.32 V, -40 C)
-     - 49.83
-     - 43.07
-     - 6.74
+     - 50.75
+     - 43.53
+     - 7.19
      - 0.025
      - 18.49
 
@@ -345,17 +346,17 @@ should take the larger figure of each row.
      - SRAM clock pins added by the tied enables
      - estimate with the tied enables
    * - slow
-     - 31.64
+     - 32.15
      - 7.93
-     - 39.57
+     - 40.08
    * - typical
-     - 39.66
+     - 40.33
      - 10.41
-     - 50.07
+     - 50.74
    * - fast
-     - 49.83
+     - 50.75
      - 13.18
-     - 63.01
+     - 63.93
 
 
 Hand-off views

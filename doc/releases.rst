@@ -50,10 +50,10 @@ runs/signoff.csv, which holds those of the latest closing build.
      - runs/r30_closing_build.rst
      - CONTROL ``zoom_off`` as a metal-only ECO on the routed release 1.3 partition, in five spare cells
    * - 1.5
-     - in progress
-     - not run
-     -
-     - to follow
+     - 39103d5
+     - 39103d5
+     - see runs/r32
+     - runs/r32_closing_build.rst
      - CONTROL ``zoom_off`` folded into the RTL, one standard-cell Liberty (PDK revision 0.1.4) at every
        stage
 
@@ -85,6 +85,10 @@ runs/signoff.csv, which holds those of the latest closing build.
        ``aflao_rast_zoom_off`` 31
      - 31, 32 (the ``zoom_off`` configurations)
      - 39.677, 176.382
+   * - 1.5
+     - ``rast_channel`` 29, ``aflao_rast`` 30
+     - 30, 31
+     - 40.349, 179.093
 
 The power goals of 42.0 and 188.0 mW apply from release 1.2 on. Each figure is given by the run record of its
 release.
@@ -327,7 +331,9 @@ Several properties of release 1.4 come from the ECO itself:
 Release 1.5
 -----------
 
-Release 1.5 is in progress. It has not been built or signed off, and no figure of it exists yet.
+Release 1.5 is signed off at 39103d5 by its closing build (runs/r32_closing_build.rst): ``SIGNOFF PASS`` on
+both levels and with ``--release``, every project check passing. The partition's clock network misses its
+10.5 mW budget by 0.026 mW, which is open (runs/r31_liberty_rebuild.rst).
 
 CONTROL ``zoom_off`` is part of the RTL (870adb5). rtl/channel_config.sv holds the shadow, committed and
 active ``zoom_off`` registers beside the settings structure, and rtl/window_control.sv gates the zoom view's
@@ -345,6 +351,8 @@ Every stage reads one standard-cell Liberty, the PDK's revision 0.1.4 (e2520d2).
 sign-off read the flow platform's revision 0.1.3 and the flat check 0.1.4. The stages and files are listed in
 the integration notes, section Standard-cell Liberty.
 
-The release still needs both levels rebuilt from the RTL with ``zoom_off`` on that Liberty, the margin on
-partition arcs derived again on the new views, the kit's extra DRC rules run on both GDS, and the closing
-build with its record.
+Both levels were rebuilt from that RTL on that Liberty with the release 1.3 floorplans, grids, clock scripts,
+spare islands and ECO rounds. The partition's ECO rounds now repair antennas against limits lowered by 10%, as
+the top's do (39103d5), and the top's rounds stop if the spine's delay stages change. The margin on partition
+arcs was derived again on the new views (0.20 / 0.15 / 0.10 ns on setup, 0.20 / 0.15 / 0.15 ns on hold), and
+the kit's extra DRC rules stay outside the sign-off configurations, run by ``make drc-extra``.

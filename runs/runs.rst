@@ -604,3 +604,38 @@ before the clock tree. Area is standard-cell area without macros. A dash means t
      - -
      - -
      - r30_closing_build
+   * - release 1.5 first build (development, working checkout)
+     - ``rast_channel``
+     - sources of 870adb5 to b19458f
+     - sign-off PASS; strict antenna deck fails, 8 markers on one reset-tree buffer input (ratio 200.25)
+     - +0.178
+     - 0
+     - +0.100
+     - 0
+     - clean
+     - 586,312
+     - r31_liberty_rebuild
+   * - release 1.5 closing build (one run, 2 h 02 min)
+     - ``rast_channel``
+     - 39103d5
+     - sign-off, ``--release``; PDK Liberty 0.1.4 at every stage; strict antenna clean; clock network 10.526 mW
+       against a 10.5 mW budget
+     - +0.178
+     - 0
+     - +0.101
+     - 0
+     - clean
+     - 586,436
+     - r32_closing_build
+   * - release 1.5 closing build (one run, 2 h 02 min)
+     - ``aflao_rast``
+     - 39103d5
+     - sign-off, ``--release``; flat check setup +0.171 / +1.654 / +2.544 and hold +0.319 / +0.186 / +0.101 ns,
+       skew 0.381 ns; margin on partition arcs derived again
+     - +0.176
+     - 0
+     - +0.151
+     - 0
+     - clean
+     - 263,696
+     - r32_closing_build

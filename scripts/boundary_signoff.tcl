@@ -48,6 +48,10 @@ foreach {direction pins} [list into $into out_of $out_of] {
     set ends [find_timing_paths -path_delay $side -through $pins -group_path_count 1]
     set slack [expr {[llength $ends] ? [format %.4f [get_property [lindex $ends 0] slack]] : "none"}]
     puts $out "boundary mode=$::env(BOUNDARY_MODE) corner=[regsub {_.*} $::env(BOUNDARY_CORNER) {}] direction=$direction side=$name slack=$slack"
+    if {[llength $ends]} {
+      report_checks -path_delay $side -through $pins -group_path_count 1 -format full_clock_expanded \
+        -fields {slew cap fanout} -digits 4 > [file rootname $::env(BOUNDARY_OUT)].$direction.$name.rpt
+    }
   }
 }
 close $out

@@ -15,7 +15,9 @@ odb = "$top/6_final.odb"
 gds = "$top/6_final.gds"
 
 # The kit's extra rule decks are left out, as signoff's release bar does for a design of over
-# 10,000 cells.
+# 10,000 cells. On the release 1.4 top with its partitions merged they ran for 2 h 27 min with no
+# marker, 2 h 22 min of it in the latch-up deck on one thread, longer than the whole closing
+# build. make drc-extra-aflao_rast runs them on the released GDS (runs/r32_closing_build.rst).
 [decks]
 extra_rules = false
 

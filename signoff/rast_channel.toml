@@ -13,7 +13,10 @@ odb = "$layout/6_final.odb"
 gds = "$layout/6_final.gds"
 
 # The kit's extra rule decks are left out, as signoff's release bar does for a block of over
-# 10,000 cells: on this partition three of them ran for more than 50 minutes each.
+# 10,000 cells. On the release 1.4 partition they ran for 93 minutes with no marker, 91 of them in
+# the latch-up deck on one thread, against 8 minutes for the main decks, which would put them
+# behind every other step of the closing build. make drc-extra-rast_channel runs them on the
+# released GDS (runs/r32_closing_build.rst, The kit's extra DRC rules).
 [decks]
 extra_rules = false
 

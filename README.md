@@ -9,64 +9,59 @@ is built in IHP SG13G2 at 100 MHz with OpenROAD-flow-scripts, as the top level `
 hardened partition, `rast_channel`, placed four times. Each partition holds four 1024x32 two-port SRAMs, one
 per bank, with memory BIST and full scan.
 
-![Routed aflao_rast of release 1.4 with its four partitions: SRAMs grey, cells coloured by unit](runs/pictures/aflao_rast_merged.png)
+![Routed aflao_rast of release 1.5 with its four partitions: SRAMs grey, cells coloured by unit](runs/pictures/aflao_rast_merged.png)
 
 Status
 ------
 
-Release 1.4 is signed off. Its figures come from one uninterrupted `make -j2 signoff FLOW_CORES=8` in a fresh
-clone of c7e2f96, which ended with `SIGNOFF PASS` on every configuration, and `signoff run --release` passed
-after it (runs/r30_closing_build.rst). The commits up to e79db81 add only its records. CI (`bash .ci/run`)
-passed at c7e2f96 and at a3e6788 with 9 passed and 0 failed.
+Release 1.5 is signed off, with one unit budget open (below). CONTROL `zoom_off` is part of the RTL, and every
+flow stage, sign-off, the power scripts and the flat check read one standard-cell Liberty, the PDK's revision
+0.1.4. The figures come from one uninterrupted `make -j2 signoff FLOW_CORES=8` in a fresh clone of 39103d5,
+which ended with `SIGNOFF PASS` on both levels, and `signoff run --release` passed after it
+(runs/r32_closing_build.rst, with the change against release 1.4 in runs/r31_liberty_rebuild.rst). The later
+commits add its records, the extra DRC target and comments. Release 1.4 is rebuilt from a clean clone of c7e2f96
+(doc/releases.rst).
 
-Release 1.5 is in progress. CONTROL `zoom_off`, a metal-only ECO in release 1.4, is part of the RTL from
-870adb5, and from e2520d2 every flow stage, sign-off, the power scripts and the flat check read one
-standard-cell Liberty, the PDK's revision 0.1.4. Neither level has been built from these sources, so release
-1.5 has no figure yet. `make` now builds release 1.5, and release 1.4 is rebuilt from a clean clone of
-c7e2f96 (doc/releases.rst).
+Slacks are given slow / typical / fast, the worst of the three modes.
 
-Slacks are given slow / typical / fast, the worst of the three modes. Every target was met by release 1.4.
-
-| target | required | release 1.4 | 1.5 |
+| target | required | release 1.5 | release 1.4 |
 |---|---|---|---|
-| workload power, typical corner (`power_mw`) | at most 42.0 (partition), 188.0 (design) | 39.677, 176.382 | pending |
-| clock network power (`clock_power_mw`) | at most 10.5 (partition), 6.5 (top) | 9.804, 5.744 | pending |
-| metal ECO: cells added, removed, moved, resized; nets rerouted | 0; at most 30 (partition), 0 (top) | 0, 0, 0, 0; 22 and 0 | none |
-| metal ECO frozen tables | no change | 0 changes at both levels | none |
-| testbench on RTL | all pass | 12 runs pass, with the 4 `zoom_off` tests | pending |
-| columns per cycle, dropped samples, readout, BIST cycles | 2.0, 0, 8,192, at most 11,000 | 2.0, 0, 8,192, 10,263 on RTL and routed netlists | pending |
-| coverage and mutants | 90%; 85% of 30, 70% of 20 | partition 90% and 85%, top 90% and 95% | pending |
-| setup, sign-off | no violation | partition +0.207 / +1.558 / +2.291, top +0.259 / +1.772 / +2.650 ns | pending |
-| hold, sign-off | no violation | partition +0.267 / +0.145 / +0.064, top +0.446 / +0.263 / +0.150 ns | pending |
-| flat timing across both levels | no violation | setup +0.076 / +1.611 / +2.516, hold +0.234 / +0.113 / +0.039 ns | pending |
-| clock insertion / skew, both levels | 5.1 / 0.6 ns | 3.903 / 0.515 ns (slow), skew 0.353 / 0.258 ns (typical / fast) | pending |
-| spine against partition registers | 0.15 ns | 0.065 / 0.078 / 0.067 ns | pending |
-| views' clock tree paths against OpenSTA | within 20 ps | 0.000 ns at each corner | pending |
-| spare reach from every register | 150 um | 138.8 (partition), 138.2 (top) | pending |
-| hold buffers | under 10% of cell area | 5.80% partition, 0.41% top, 5.26% design | pending |
-| scan chains | at most 500 flops, within 10% | 44 chains of 471 to 493, shift through all | pending |
-| outlines (`die_area_um2`) | at most 2,890,000 and 13,180,000 | 2,883,125 and 13,174,300 | pending |
-| IR drop | 1.5% per level | 0.038% and 0.074% | pending |
-| DRC, LVS, antenna, strict antenna deck | clean | clean | pending |
-| four-state check, floorplan check | pass | pass | pending |
-| hand-off views | built by make | built | pending |
+| workload power, typical corner (`power_mw`) | at most 42.0 (partition), 188.0 (design) | 40.349, 179.093 | 39.677, 176.382 |
+| clock network power (`clock_power_mw`) | at most 10.5 (partition), 6.5 (top) | **10.526**, 5.700 | 9.804, 5.744 |
+| testbench on RTL | all pass | 12 runs pass, with the 4 `zoom_off` tests | same |
+| columns per cycle, dropped samples, readout, BIST cycles | 2.0, 0, 8,192, at most 11,000 | 2.0, 0, 8,192, 10,263 on RTL and routed netlists | same |
+| mutants | 85% of 30, 70% of 20 | partition 90% and 85%, top 90% and 95% | same |
+| setup, sign-off | no violation | partition +0.178 / +1.508 / +2.246, top +0.176 / +1.689 / +2.570 ns | +0.207 / +1.558 / +2.291, +0.259 / +1.772 / +2.650 |
+| hold, sign-off | no violation | partition +0.317 / +0.186 / +0.101, top +0.451 / +0.264 / +0.151 ns | +0.267 / +0.145 / +0.064, +0.446 / +0.263 / +0.150 |
+| flat timing across both levels | no violation | setup +0.171 / +1.654 / +2.544, hold +0.319 / +0.186 / +0.101 ns | +0.076 / +1.611 / +2.516, +0.234 / +0.113 / +0.039 |
+| clock insertion / skew, both levels | 5.1 / 0.6 ns | 3.892 / 0.381 ns (slow), skew 0.252 / 0.181 ns | 3.903 / 0.515 ns (slow) |
+| spine against partition registers | 0.15 ns | 0.017 / 0.039 / 0.035 ns | 0.065 / 0.078 / 0.067 |
+| views' clock tree paths against OpenSTA | within 20 ps | 0.000 ns at each corner | same |
+| spare islands complete, reach | every island, 150 um | 55 and 27 islands, 137.7 and 137.0 um | 58 and 27, 138.8 and 138.2 |
+| hold buffers | under 10% of cell area | 5.36% partition, 0.86% top, 4.91% design | 5.80%, 0.41%, 5.26% |
+| scan chains | at most 500 flops, within 10% | 10 of 472 to 473 and 44 of 472 to 493, shift through all | 44 of 471 to 493 |
+| outlines (`die_area_um2`) | at most 2,890,000 and 13,180,000 | 2,883,125 and 13,174,300 | same |
+| IR drop | 1.5% per level | 0.042% and 0.086% | 0.038% and 0.074% |
+| DRC, LVS, antenna, strict antenna deck | clean | clean | clean |
+| four-state check, floorplan check | pass | pass | pass |
+| hand-off views | built by make | built | built |
 
 Open:
 
-* The release 1.5 closing build has not run: both levels rebuilt and signed off, and every project check.
-* The margin on partition arcs (0.30 / 0.20 / 0.15 ns, doc/integration.rst) is release 1.4's, whose
-  sign-off and flat check differed by more than 50 ps on 24 of 28 worst slacks through the partition pins.
-  It must be derived again on the release 1.5 views (`make boundary-compare`).
-* The kit's extra DRC rules (`extra_rules = false`) are to be run on both GDS. Density rules (no fill is
-  drawn) and static IR drop from real supply pads are judged by no run.
-* The flat check's skew at the slow corner is 0.515 of 0.6 ns in release 1.4, set by the partition's own
-  spread (0.419 ns with the SRAM BIST clock pins).
-* The top's backend constraints bound `rst_n` into the partitions through the test bypass at 20 ns, as
-  sign-off's `shift` mode does (runs/r25_views_spine.rst).
+* The partition's clock network draws 10.526 mW against its 10.5 mW budget (doc/specification.rst, Power),
+  while the partition's total stays 1.65 mW under its goal. The tree has 54 more buffers than in release 1.4,
+  mostly `sg13g2_buf_16` in inner levels (runs/r31_liberty_rebuild.rst). No fix has been tried yet.
+* The top's sign-off reads up to 0.188 ns more slack than the flat check on partition arcs, because the views
+  cannot carry the 5% derate. doc/integration.rst (Margin on partition arcs) gives the integrator 0.20 / 0.15 /
+  0.10 ns on setup and 0.20 / 0.15 / 0.15 ns on hold, derived from the release 1.5 build.
+* The kit's extra DRC rules are left out of the sign-off configurations, because they take 93 min on the
+  partition and 2 h 27 min on the top, no marker found, on release 1.4's GDS. `make drc-extra` runs them
+  (runs/r32_closing_build.rst). Density rules (no fill is drawn) and static IR drop from real supply pads are
+  judged by no run.
 * Sign-off's power treats the SRAM enables as independent, where the RTL ties `A_MEN` to `A_REN` and `B_MEN`
   to `B_WEN`. A power plan should take the larger figure of doc/integration.rst (Power).
-* Release 1.4's mutant survivors and their proofs are listed in runs/r30_closing_build.rst. The reason for
-  top 107 was written before `zoom_off` joined its expression.
+* Top mutant 107 survives the locked bench, and its reason is in runs/r31_liberty_rebuild.rst. A mutant
+  proof's harness that leaves a new input unconnected is not caught by the proof flow.
 
 Documents
 ---------
@@ -101,6 +96,7 @@ Commands
 | `make netlist-bench` | `bist`, `workload`, `status_clear` and the four `zoom_off` tests on the routed netlists of both levels |
 | `make mutant-proofs`, `make mode-proofs` | formal proofs of mutant survivors and of the top's mode case analysis, each with a bad input that must fail |
 | `make boundary-compare` | worst slack through the partition pins, top sign-off against the flat check |
+| `make drc-extra` | the kit's extra DRC rules on the GDS of each level, outside sign-off's run |
 | `make liberty-compare` | cells and pins of the standard-cell Liberty against the platform's older copy and the cells' LEF |
 | `make bench`, `four-state`, `model`, `pictures` | bench on RTL, four-state reset check, Murphi models (outside CI), layout pictures |
 
