@@ -123,9 +123,22 @@ main decks 4 to 10 min each. So the extra
 rules do not fit the closing build, and both configurations keep ``extra_rules = false`` with these times as the
 reason.
 
+On the release 1.5 partition (this build's GDS and database), ``make drc-extra-rast_channel`` passed::
+
+    PASS  drc          3 of 3 items passed, 6316 s
+    deck ran 862 KLayout rules; markers in .../signoff/rast_channel_extra_rules/drc
+    drc_violations 0
+
+Every deck, the six extra ones included, reported 0 markers, so no rule has a marker to place. The run took
+1 h 45 min of wall time on the loaded machine, 102 min of it in the latch-up deck and 57 min in the well and
+active deck. The top's run on this build's merged GDS started at 17:49 UTC and had not ended when these records
+were written (its first extra deck had run for an hour, against 17 min on release 1.4's GDS), so the top's
+extra rules on the release 1.5 layout are not judged here.
+
 Not run or not met
 ------------------
 
 The partition's clock network draws 10.526 mW against its 10.5 mW budget (runs/r31_liberty_rebuild.rst).
-Density rules (no fill is drawn) and static IR drop from real supply pads were not run. The boundary split in
+The top's extra DRC rules on the release 1.5 GDS had not finished. Density rules (no fill is drawn) and static
+IR drop from real supply pads were not run. The boundary split in
 ``shift`` into the partitions was not read path by path.

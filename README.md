@@ -55,8 +55,8 @@ Open:
   cannot carry the 5% derate. doc/integration.rst (Margin on partition arcs) gives the integrator 0.20 / 0.15 /
   0.10 ns on setup and 0.20 / 0.15 / 0.15 ns on hold, derived from the release 1.5 build.
 * The kit's extra DRC rules are left out of the sign-off configurations, because they take 93 min on the
-  partition and 2 h 27 min on the top, no marker found, on release 1.4's GDS. `make drc-extra` runs them
-  (runs/r32_closing_build.rst). Density rules (no fill is drawn) and static IR drop from real supply pads are
+  partition and 2 h 27 min on the top (release 1.4's GDS, no marker). `make drc-extra` runs them: no marker on
+  the release 1.5 partition, and the top's run had not ended (runs/r32_closing_build.rst). Density rules (no fill is drawn) and static IR drop from real supply pads are
   judged by no run.
 * Sign-off's power treats the SRAM enables as independent, where the RTL ties `A_MEN` to `A_REN` and `B_MEN`
   to `B_WEN`. A power plan should take the larger figure of doc/integration.rst (Power).
