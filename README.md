@@ -19,7 +19,8 @@ flow stage, sign-off, the power scripts and the flat check read one standard-cel
 0.1.4. The figures come from one uninterrupted `make -j2 signoff FLOW_CORES=8` in a fresh clone of 39103d5,
 which ended with `SIGNOFF PASS` on both levels, and `signoff run --release` passed after it
 (runs/r32_closing_build.rst, with the change against release 1.4 in runs/r31_liberty_rebuild.rst). The later
-commits add its records, the extra DRC target and comments. Release 1.4 is rebuilt from a clean clone of c7e2f96
+commits add its records, the extra DRC target and comments. CI (`bash .ci/run`) passed at a8ce3fe, the records
+commit, with 8 passed and 0 failed. Release 1.4 is rebuilt from a clean clone of c7e2f96
 (doc/releases.rst).
 
 Slacks are given slow / typical / fast, the worst of the three modes.
