@@ -137,7 +137,10 @@ The design's power rose by 2.71 mW, four times the partition's 0.67 mW. The part
 same trees from the same sink counts, but ``make power-breakdown`` counts 1,517 clock buffers in 17 levels
 where release 1.4 had 1,463 in 16, with 425 ``sg13g2_buf_16`` against 363, most of the new ones in the inner
 levels of the register tree and the readout slots' trees. The leaves are nearly the same (786 take ``sg13g2_buf_4``, against 782).
-No change of the tree scripts was tried in this release, so the budget is open.
+The extra level is at the root: a repeater of the long-wire repair (``wire7097``, ``sg13g2_buf_16``) now
+sits between the ``clk`` port and ``clkbuf_0_clk``, where release 1.4's port drove the root buffer directly
+(sign-off's slow setup report, clock path of ``bist_a_addr``). Why the inner levels grew was not traced. No
+change of the tree scripts was tried in this release, so the budget is open.
 
 Clock skew in the partition
 ---------------------------
