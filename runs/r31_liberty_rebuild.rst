@@ -139,7 +139,7 @@ where release 1.4 had 1,463 in 16, with 425 ``sg13g2_buf_16`` against 363, most 
 levels of the register tree and the readout slots' trees. The leaves are nearly the same (786 take ``sg13g2_buf_4``, against 782).
 The extra level is at the root: a repeater of the long-wire repair (``wire7097``, ``sg13g2_buf_16``) now
 sits between the ``clk`` port and ``clkbuf_0_clk``, where release 1.4's port drove the root buffer directly
-(sign-off's slow setup report, clock path of ``bist_a_addr``). Why the inner levels grew was not traced. No
+(clock paths in sign-off's slow setup reports of both releases). Why the inner levels grew was not traced. No
 change of the tree scripts was tried in this release, so the budget is open.
 
 Clock skew in the partition
