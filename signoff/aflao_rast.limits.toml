@@ -18,7 +18,7 @@ uncertainty_ns = [0.05, 0.3]
 [[timing.clock]]
 name = ["clk"]
 modes = ["func", "bist"]
-period_ns = 10.0
+period_ns = 9.0
 uncertainty_ns = [0.05, 0.3]
 
 [[timing.port]]
@@ -70,7 +70,7 @@ max = 8192.0
 figure = "die_area_um2"
 max = 13180000.0
 
-# power on the sustained workload, typical corner, four partitions included; release 1.2 recovers 12% of 213.9 mW
+# power on the sustained workload, typical corner, four partitions included, at the 9.0 ns grade; release 1.2's 1.880 nJ per cycle
 [power]
 workload = "test=workload"
 mode = "func"
@@ -78,4 +78,4 @@ corner = "typ_1p20V_25C"
 
 [[goal]]
 figure = "power_mw"
-max = 188.0
+max = 208.8

@@ -18,7 +18,7 @@ uncertainty_ns = [0.05, 0.3]
 [[timing.clock]]
 name = ["clk"]
 modes = ["func", "bist"]
-period_ns = 10.0
+period_ns = 9.0
 uncertainty_ns = [0.05, 0.3]
 
 # outline fixed at RTL freeze: 3:2 at 52% starting utilization with the macros
@@ -26,7 +26,7 @@ uncertainty_ns = [0.05, 0.3]
 figure = "die_area_um2"
 max = 2890000.0
 
-# power on the sustained workload, typical corner; release 1.2 recovers 12% of 48.2 mW
+# power on the sustained workload, typical corner, at the 9.0 ns grade; release 1.2's 0.420 nJ per cycle
 [power]
 workload = "test=workload"
 mode = "func"
@@ -34,4 +34,4 @@ corner = "typ_1p20V_25C"
 
 [[goal]]
 figure = "power_mw"
-max = 42.0
+max = 46.6
