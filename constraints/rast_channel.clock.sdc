@@ -1,7 +1,9 @@
 source /opt/signoff/sdc.tcl
 
 # clock
-set period [expr {$mode eq "shift" ? 40.0 : 10.0}]
+# periods from the speed grade (grade.sdc)
+source [file join [file dirname [file normalize [info script]]] grade.sdc]
+set period [expr {$mode eq "shift" ? $grade_shift_period_ns : $grade_func_period_ns}]
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 0.3 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]

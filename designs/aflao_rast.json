@@ -25,8 +25,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 10,
-      "target_ns": 10
+      "period_ns": 9.0,
+      "target_ns": 9.0
     }
   ],
   "reset": {

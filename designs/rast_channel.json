@@ -19,8 +19,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 10,
-      "target_ns": 10
+      "period_ns": 9.0,
+      "target_ns": 9.0
     }
   ],
   "reset": {
@@ -33,7 +33,7 @@
     "files": [
       "rtl/test_control.sv",
       "rtl/acq_input.sv",
-      "rtl/command_decoder.sv",
+    "rtl/command_decoder.sv",
       "rtl/readout_engine.sv",
       "rtl/mbist_controller.sv",
       "rtl/aflao_rast.sv",

@@ -9,7 +9,7 @@ FLOW_ARGUMENTS = NUM_CORES=$(FLOW_CORES)
 FLOW_RESULTS = build/$(1)/results/ihp-sg13g2/$(1)/base
 
 rtl_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
-settings = flow/common/liberty.mk flow/$(1)/config.mk $(wildcard flow/$(1)/*.py constraints/$(1).*.sdc)
+settings = flow/common/liberty.mk flow/$(1)/config.mk constraints/grade.sdc $(wildcard flow/$(1)/*.py constraints/$(1).*.sdc)
 backend_settings = $(call settings,$(1)) $(wildcard flow/$(1)/backend.mk flow/$(1)/*.sdc)
 hooks = $(wildcard $(foreach name,$(2),flow/common/$(name).tcl flow/$(1)/$(name).tcl))
 floorplan_hooks = outline macros keepouts tapcell scan_replace pdn make_tracks fastroute

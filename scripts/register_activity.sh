@@ -94,7 +94,10 @@ echo "register_activity: build $((SECONDS - start)) s"
 
 # workload run
 start=$SECONDS
-timeout 600 "$build/obj/V$bench_top" +test=workload +period_ns=10 +verilator+seed+1 \
+# the workload runs at the speed grade's functional period (constraints/grade.sdc)
+period_ns=$(sed -nE 's/^set grade_func_period_ns ([0-9.]+)$/\1/p' "$root/constraints/grade.sdc")
+[ -n "$period_ns" ] || fail "no functional period in $root/constraints/grade.sdc"
+timeout 600 "$build/obj/V$bench_top" +test=workload +period_ns=$period_ns +verilator+seed+1 \
   +register_dump="$build/registers.vcd" >"$build/workload.log" 2>&1 || fail "workload run, see $build/workload.log"
 grep -q '^BENCH PASS' "$build/workload.log" || fail "workload run without BENCH PASS, see $build/workload.log"
 [ -s "$build/registers.vcd" ] || fail "no dump written"

@@ -88,7 +88,8 @@ if {[catch {link_design rast_channel} message]} {
   stop link
 }
 read_spef $spef
-create_clock -name clk -period 10.0 [get_ports clk]
+source $root/constraints/grade.sdc
+create_clock -name clk -period $grade_func_period_ns [get_ports clk]
 set_propagated_clock [get_clocks clk]
 set_operating_conditions -analysis_type on_chip_variation
 

@@ -9,7 +9,7 @@ export VERILOG_FILES = $(shell python3 $(FLOW_DIR)/aflao_rast/sources.py $(PROJE
 export SYNTH_HDL_FRONTEND = slang
 export CONSTRAINTS_DIR = $(PROJECT_ROOT)/constraints
 export SDC_FILE = $(CONSTRAINTS_DIR)/aflao_rast.flow.sdc
-export ABC_CLOCK_PERIOD_IN_PS = 10000
+export ABC_CLOCK_PERIOD_IN_PS = 9000
 
 # partition abstract, one Liberty view per corner
 # flow/flow.mk passes the folder of the views it wrote; the ECO variant is the hand-off.

@@ -9,7 +9,7 @@ export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c 'import j
 export SYNTH_HDL_FRONTEND = slang
 export CONSTRAINTS_DIR = $(PROJECT_ROOT)/constraints
 export SDC_FILE = $(CONSTRAINTS_DIR)/rast_channel.flow.sdc
-export ABC_CLOCK_PERIOD_IN_PS = 10000
+export ABC_CLOCK_PERIOD_IN_PS = 9000
 
 # bank macros
 SRAM_NAME = RM_IHPSG13_2P_1024x32_c2_bm_bist
