@@ -194,6 +194,21 @@ report_checks -path_delay max -group_path_count $path_count -format full_clock_e
 report_checks -path_delay min -group_path_count $path_count -format full_clock_expanded \
   -fields {slew cap input_pins fanout} -digits 3 > $reports/hold.rpt
 
+# every endpoint under a slack limit (FLAT_ENDPOINT_SLACK, in ns), one line each with its
+# worst path's startpoint, for sorting failing paths into classes; off unless the limit is given
+set endpoint_limit [setting FLAT_ENDPOINT_SLACK ""]
+if {$endpoint_limit ne ""} {
+  set listing [open $reports/endpoints.txt w]
+  foreach {side name} {max setup min hold} {
+    foreach path [find_timing_paths -path_delay $side -slack_max $endpoint_limit \
+                    -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+      puts $listing [format "%s %.4f %s %s" $name [get_property $path slack] \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
+  }
+  close $listing
+}
+
 # paths across the partition boundary
 set boundary [get_pins -of_objects $partitions]
 foreach {side name} {max setup min hold} {
