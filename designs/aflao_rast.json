@@ -16,6 +16,7 @@
     "rtl/rast_channel.sv",
     "rtl/test_control.sv",
     "rtl/acq_input.sv",
+    "rtl/ready_gates.sv",
     "rtl/command_decoder.sv",
     "rtl/readout_engine.sv",
     "rtl/mbist_controller.sv",

@@ -216,11 +216,24 @@ module command_decoder (
   end
 
   // ready is dropped after every packet until its writes are issued
+  logic ready_base;
+  logic ready_next;
+
+  assign ready_base = (&channel_ready) && !mbist_mode && !issuing_next;
+
+  ready_update u_ready_update (
+    .valid(cmd_valid),
+    .last (cmd_last),
+    .ready(cmd_ready),
+    .base (ready_base),
+    .next (ready_next)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cmd_ready <= 1'b0;
     end else begin
-      cmd_ready <= (&channel_ready) && !mbist_mode && !take_last && !issuing_next;
+      cmd_ready <= ready_next;
     end
   end
 

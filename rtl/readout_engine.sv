@@ -40,35 +40,10 @@ module readout_engine (
   logic        skid_last;
   logic [3:0]  skid_drop;
   logic [3:0]  out_drop;
-  logic        out_enable;
-  logic        transfer;
 
   // start and hold
   assign start = readout_request && !busy;
   assign readout_accept = start;
-  assign transfer = ro_valid && ro_ready;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      busy <= 1'b0;
-    end else if (start) begin
-      busy <= 1'b1;
-    end else if (transfer && ro_last) begin
-      busy <= 1'b0;
-    end
-  end
-
-  // the hold ends when the channel's last beat leaves the link, not when it reaches the fifo,
-  // so a trigger can never be accepted while one of that channel's beats is still waiting here
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      rd_hold <= 4'd0;
-    end else if (start) begin
-      rd_hold <= 4'hf;
-    end else begin
-      rd_hold <= rd_hold & ~(out_drop & {4{transfer}});
-    end
-  end
 
   // channel requests in order, the next one as soon as the current one delivers
   always_ff @(posedge clk or negedge rst_n) begin
@@ -220,30 +195,76 @@ module readout_engine (
   end
 
   // output slice
-  // The fifo is popped only while the skid entry is empty, and ro_ready drives nothing but the load
-  // enables of the two entries, the busy flag and the holds. This keeps the late ro_ready arrival
-  // off the fifo, the counters and the credit grant.
-  assign out_enable = !ro_valid || ro_ready;
+  // The fifo is popped only while the skid entry is empty. ro_ready arrives late from the east
+  // edge, so every register that depends on it takes both of its next values from registers alone
+  // and ro_ready selects between them in one multiplexer ahead of the register (ready_select).
+  logic        offer;
+  logic        hold_out;
+  logic [75:0] next_taken;
+  logic [75:0] next_waiting;
+  logic [75:0] next_state;
+  logic        out_last;
+  logic [3:0]  out_next_drop;
+  logic [63:0] out_data;
+
+  assign offer = skid_valid || fetch;
+  assign out_last = skid_valid ? skid_last : fetch && fetch_last;
+  assign out_next_drop = skid_valid ? skid_drop : fetch_drop & {4{fetch}};
+  assign out_data = skid_valid ? skid_data : fetch_data;
+
+  // a beat on the link that is not taken stays
+  assign hold_out = ro_valid;
+
+  // next values with ro_ready high
+  // A channel's hold ends when its last beat leaves the link, not when it reaches the fifo, so a
+  // trigger can never be accepted while one of that channel's beats is still waiting here.
+  assign next_taken = {
+    start || (busy && !(ro_valid && ro_last)),
+    start ? 4'hf : rd_hold & ~(out_drop & {4{ro_valid}}),
+    1'b0,
+    offer,
+    out_last,
+    out_next_drop,
+    offer ? out_data : ro_data};
+
+  // next values with ro_ready low
+  assign next_waiting = {
+    start || busy,
+    start ? 4'hf : rd_hold,
+    hold_out && offer,
+    hold_out || offer,
+    hold_out ? ro_last : out_last,
+    hold_out ? out_drop : out_next_drop,
+    (!hold_out && offer) ? out_data : ro_data};
+
+  ready_select #(.WIDTH(76)) u_ready_select (
+    .ready   (ro_ready),
+    .taken   (next_taken),
+    .waiting (next_waiting),
+    .selected(next_state)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      busy <= 1'b0;
+      rd_hold <= 4'd0;
       skid_valid <= 1'b0;
-      skid_last <= 1'b0;
-      skid_drop <= 4'd0;
       ro_valid <= 1'b0;
       ro_last <= 1'b0;
       out_drop <= 4'd0;
+      skid_last <= 1'b0;
+      skid_drop <= 4'd0;
     end else begin
-      skid_valid <= !out_enable && (skid_valid || fetch);
       if (fetch) begin
         skid_last <= fetch_last;
         skid_drop <= fetch_drop;
       end
-      if (out_enable) begin
-        ro_valid <= skid_valid || fetch;
-        ro_last <= skid_valid ? skid_last : fetch && fetch_last;
-        out_drop <= skid_valid ? skid_drop : fetch_drop & {4{fetch}};
-      end
+      busy <= next_state[75];
+      rd_hold <= next_state[74:71];
+      skid_valid <= next_state[70];
+      ro_valid <= next_state[69];
+      ro_last <= next_state[68];
+      out_drop <= next_state[67:64];
     end
   end
 
@@ -251,9 +272,7 @@ module readout_engine (
     if (fetch) begin
       skid_data <= fetch_data;
     end
-    if (out_enable && (skid_valid || fetch)) begin
-      ro_data <= skid_valid ? skid_data : fetch_data;
-    end
+    ro_data <= next_state[63:0];
   end
 
 endmodule
