@@ -8,9 +8,17 @@ set input_min -0.5
 set output_max [expr {0.6 * $period}]
 set output_min 0.0
 
-proc constrain_inputs {ports} {
+# The BIST broadcast takes few spine wires from registers beside the partitions, so its inputs
+# are split half and half in func and bist, which leaves the partition room for the hold delay
+# on those inputs at 9.0 ns.
+set bist_input_max [expr {$mode eq "shift" ? $input_max : 0.5 * $period}]
+
+proc constrain_inputs {ports {max ""}} {
   upvar outside outside input_max input_max input_min input_min
-  set_input_delay {*}$outside -max $input_max $ports
+  if {$max eq ""} {
+    set max $input_max
+  }
+  set_input_delay {*}$outside -max $max $ports
   set_input_delay {*}$outside -min $input_min $ports
 }
 
@@ -31,7 +39,7 @@ constrain_inputs [get_ports {rd_hold rd_req rd_credit}]
 constrain_outputs [get_ports {rd_data[*] rd_valid}]
 
 # memory bist
-constrain_inputs [get_ports {mbist_mode mbist_a_op[*] mbist_a_addr[*] mbist_b_op[*] mbist_b_addr[*] mbist_data mbist_a_exp mbist_b_exp}]
+constrain_inputs [get_ports {mbist_mode mbist_a_op[*] mbist_a_addr[*] mbist_b_op[*] mbist_b_addr[*] mbist_data mbist_a_exp mbist_b_exp}] $bist_input_max
 constrain_outputs [get_ports {mbist_fail[*]}]
 
 # scan and test control

@@ -49,12 +49,19 @@ name = "shift"
 sdc = ["constraints/rast_channel.shift.sdc"]
 
 # partition port budgets: inputs are registered at the edge and outputs come from registers, so the
-# top keeps 60% of the period for its spine wires; the negative minimum keeps boundary hold inside
+# top keeps 60% of the period for its spine wires; the negative minimum keeps boundary hold inside.
+# The BIST broadcast inputs are split half and half (doc/integration.rst, Partition port budgets),
+# so the first entry gives their 4.5 ns and the next ones tighten every other input to 5.4 ns.
 [[timing.port]]
 name = ["*"]
 modes = ["func", "bist"]
-input_ns = [-0.5, 6.0]
-output_ns = [0.0, 6.0]
+input_ns = [-0.5, 4.5]
+output_ns = [0.0, 5.4]
+
+[[timing.port]]
+name = ["smp_*", "cfg_*", "rd_*", "test_mode", "scan_en", "scan_in*"]
+modes = ["func", "bist"]
+input_ns = [-0.5, 5.4]
 
 [[timing.port]]
 name = ["*"]
