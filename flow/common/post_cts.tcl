@@ -27,12 +27,7 @@ if {[info exists ::env(REPAIR_MAX_WIRE_LENGTH)]} {
       lappend margins $flag $::env($name)
     }
   }
-  # The clk port's net is left to the tree. Repaired as a long wire, it took a buf_16 repeater
-  # ahead of the partition's root buffer in release 1.5, one more tree level on every sink.
-  set clock_port_net [get_nets clk]
-  set_dont_touch $clock_port_net
   repair_design -max_wire_length $::env(REPAIR_MAX_WIRE_LENGTH) {*}$margins
-  unset_dont_touch $clock_port_net
 }
 
 repair_timing_helper
