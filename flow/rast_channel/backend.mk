@@ -1,9 +1,16 @@
 # clock tree
 export CTS_CLUSTER_SIZE = 8
 # Repeaters every 100 um put a dozen buf_16 stages on the register tree's trunk and
-# 2.8 ns of insertion at the slow corner. The kit's buf_16 drives 200 um of clock wire
-# with little slew, which keeps the tree inside its 2.3 ns.
-export CTS_BUF_DISTANCE = 200
+# 2.8 ns of insertion at the slow corner. The tree builder's buffer count steps with small
+# moves of the sinks: at 200 um release 1.5's placement took 24 more buffers and one more
+# level on the register tree than release 1.4's. Of 200 to 280 um, 250 um gave the fewest
+# buffers on the placements of releases 1.5 and 1.6, and as many as 200 um on release 1.4's
+# (runs/r34_grade_rebuild.rst).
+export CTS_BUF_DISTANCE = 250
+# -repair_clock_nets is left out: it put a buf_16 on the clk port's 1.49 mm net ahead of the
+# root buffer, one more level on every sink (release 1.4 signed off with 1.46 mm there).
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+  -distance_between_buffers $(CTS_BUF_DISTANCE)
 # The tree builder takes buf_16 for every stage, and on the workload the 1,024 clock
 # buffers drew 15.7 mW of the partition's 48.2 mW, two thirds of it in the leaves. A leaf
 # drives at most eight nearby registers, which buf_4 does with little slew, so after the
