@@ -38,6 +38,18 @@ netlist-bench:
 mutant-proofs:
 	scripts/mutant_proofs.sh
 
+# a harness that leaves an input of the proved module open must stop the proofs before sby
+unconnected_reason = '^mutant_proofs: p109 input mbist_mode of u_mutant \(command_decoder_m109\) is unconnected$$'
+
+.PHONY: mutant-proofs-bad-input
+mutant-proofs-bad-input:
+	mkdir -p $(CHECKS_BAD_OUT)
+	@failed=0; \
+	$(call expect_failure,mutant_proofs_unconnected,MUTANT_PROOFS_CASES=tests/cases/mutant_proofs_unconnected \
+	  MUTANT_PROOFS_BUILD=build/mutant_proofs_unconnected scripts/mutant_proofs.sh,$(unconnected_reason)) \
+	echo "mutant-proofs-bad-input: $$failed cases did not fail as required"; \
+	test $$failed -eq 0
+
 # the proofs behind the case analysis on the held BIST mode register in the top's mode constraints
 .PHONY: mode-proofs
 mode-proofs:

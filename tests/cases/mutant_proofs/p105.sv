@@ -45,7 +45,7 @@ module p105 (
   );
 
   readout_buffer u_readout (
-    .clk, .rst_n, .rd_req, .rd_credit, .drained_held, .readout_valid, .readout_addr, .readout_grant,
+    .clk, .rst_n, .scan_en (1'b0), .rd_req, .rd_credit, .drained_held, .readout_valid, .readout_addr, .readout_grant,
     .return_valid ({other_return_valid, return_valid0}), .return_data ({other_return_data, return_data0}),
     .rd_data, .rd_valid
   );
@@ -57,7 +57,7 @@ module p105 (
   logic         mutant_rd_valid;
 
   readout_buffer_m105 u_mutant (
-    .clk, .rst_n, .rd_req, .rd_credit, .drained_held, .readout_valid (mutant_readout_valid),
+    .clk, .rst_n, .scan_en (1'b0), .rd_req, .rd_credit, .drained_held, .readout_valid (mutant_readout_valid),
     .readout_addr (mutant_readout_addr), .readout_grant,
     .return_valid ({other_return_valid, return_valid0}), .return_data ({other_return_data, return_data0}),
     .rd_data (mutant_rd_data), .rd_valid (mutant_rd_valid), .junk

@@ -34,7 +34,7 @@ module p98 (
   );
 
   readout_buffer u_readout (
-    .clk, .rst_n, .rd_req, .rd_credit, .drained_held (drained_held), .readout_valid, .readout_addr,
+    .clk, .rst_n, .scan_en, .rd_req, .rd_credit, .drained_held (drained_held), .readout_valid, .readout_addr,
     .readout_grant, .return_valid, .return_data, .rd_data, .rd_valid
   );
 
