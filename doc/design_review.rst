@@ -418,3 +418,60 @@ for it.
        rounds, the views, sign-off, the power scripts and the flat check (integration notes, Standard-cell
        Liberty).
      - release 1.5 closing build, runs/r31_liberty_rebuild.rst and runs/r32_closing_build.rst
+
+
+Release 1.6 speed grade
+-----------------------
+
+Release 1.6 retargets the design to 9.0 ns in ``func`` and ``bist``. The plan for it was reviewed in the same
+way, and the findings below shaped the RTL changes, which are justified path by path by release 1.5 timed at
+9.0 ns (runs/r33_grade_9ns.rst).
+
+.. list-table:: Findings on the 9.0 ns grade
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R24
+     - ``ro_ready`` registered on its own cannot control outputs driven from registers. The link shows beat A
+       in cycle t, and the outputs of t + 1 cannot depend on whether A was taken, so A is shown twice or lost,
+       or the link sends a beat every second cycle (16,384 cycles for a readout). A skid buffer's enables use
+       ``ro_ready`` in the same cycle too.
+     - serious
+     - ``ro_ready`` is not registered alone. The registers that it controls sit at the east side of the spine,
+       and it selects between two register-only next values directly ahead of each (``ready_select``),
+       through a buffer tree.
+     - the flat check's ``ro_ready`` paths at 9.0 ns, and the locked testbench's ``readout_cycles`` (8,192)
+       on RTL and on the routed netlists (runs/r35_closing_build.rst)
+   * - R25
+     - Keeping the cycle of each transfer at the ports does not keep the function. With a register added on
+       the command path, a commit that gave a trigger at cycle c the new gain gives it the old one, and a
+       readout step freed a cycle later refuses a trigger that release 1.5 accepted.
+     - serious
+     - No register stage is added on the command or readout path. The changes restructure the logic ahead of
+       the same registers, so every command, trigger and readout step acts in the same cycle.
+     - the locked testbench (planes compared with the model) on RTL after each RTL change (4969707) and on the
+       routed netlists; the equivalence proofs of the two changed modules against release 1.5
+       (``make rtl-equiv``)
+   * - R26
+     - An added BIST register stage moves ``mbist_done``, a port with no handshake.
+     - minor
+     - The BIST broadcast is the one allowed exception, held by the 11,000-cycle goal. It was not needed: the
+       partition's BIST inputs were split half and half instead (11e1ddf), and ``mbist_done`` keeps its cycle.
+     - ``bench_mbist_cycles`` (10,263)
+   * - R27
+     - A selection threshold of 0.83 ns at 10 ns was the worst violation, not a threshold.
+     - minor
+     - Paths were selected under +1.0 ns at 10 ns for full-cycle and absolute-delay port paths and under
+       +0.6 ns for ports at 40% of the period, which at 9.0 ns is every failing endpoint.
+     - runs/r33_grade_9ns.rst
+   * - R28
+     - The macro's write setup was given as about 1.0 ns, which is its hold. At the slow corner ``B_DIN`` setup
+       is -0.92 to -0.34 ns and hold up to 1.03 ns, and the write register into ``B_DIN`` has its own cycle.
+     - minor
+     - The write path and the update loop are separate rows of the timing plan, with the Liberty's figures.
+     - the partition's sign-off at 9.0 ns (runs/r35_closing_build.rst)

@@ -65,19 +65,19 @@ are 0. Every input is assumed to be driven by ``sg13g2_buf_4``, and every output
      - Output delay
    * - ``acq*``
      - ``func``, ``bist``
-     - 10 ns
+     - 9.0 ns
      - 4.5 ns
      -
    * - ``cmd_*``, ``ro_*``
      - ``func``, ``bist``
-     - 10 ns
+     - 9.0 ns
      - 5.5 ns
      - 5.5 ns
    * - all other ports
      - ``func``, ``bist``
-     - 10 ns
-     - 4.0 ns (40%)
-     - 4.0 ns (40%)
+     - 9.0 ns
+     - 3.6 ns (40%)
+     - 3.6 ns (40%)
    * - every port
      - ``shift``
      - 40 ns
@@ -85,7 +85,9 @@ are 0. Every input is assumed to be driven by ``sg13g2_buf_4``, and every output
      - 16 ns (40%)
 
 The acquisition budget is short because the ADC capture block is adjacent. The command and readout budgets are
-longer because the display memory controller is far away. ``rst_n`` has no budget. It may be asserted at
+longer because the display memory controller is far away. Both are the neighbours' absolute delays, so they
+stayed in ns when the grade went from 10 ns to 9.0 ns, and the block's own share of these paths went from 4.5
+and 5.5 ns to 3.5 ns. ``rst_n`` has no budget. It may be asserted at
 any time, and its release is synchronized inside the block.
 
 In the closing build of release 1.3 (commit b242a08) the command and readout budgets leave the slack below at
@@ -118,6 +120,9 @@ Partition budgets
 Each ``rast_channel`` copy is timed at its own level against the budgets below, counted from the mean clock
 arrival at the partition's own sinks. Its inputs are registered at the edge and its outputs come from
 registers, so the top keeps 60% of the period for the spine logic and wires on each side of a partition pin.
+The BIST broadcast inputs (``mbist_*``) are split half and half in ``func`` and ``bist``. Their few wires come
+from registers beside the partitions, with over 4.8 ns to spare in release 1.5's flat check at 9.0 ns, while
+the partition's hold delay on those inputs took its whole 3.6 ns share (runs/r33_grade_9ns.rst).
 The minimum input delay of -0.5 ns leaves cross-level skew and on-chip variation on the partition's side,
 where its own hold repair sees them. ``rst_n`` reaches only the reset synchronizer (and, in shift, every
 register through the test bypass), so it has a bound instead of a clocked budget, and its hold checks are cut.
@@ -134,12 +139,19 @@ register through the test bypass), so it has a bound instead of a clocked budget
      - Top's share
      - ``rst_n`` bound
    * - ``func``, ``bist``
-     - 10 ns
-     - 6.0 / -0.5 ns
-     - 6.0 / 0.0 ns
-     - 4.0 ns
-     - 6.0 ns
-     - 5.0 ns
+     - 9.0 ns
+     - 5.4 / -0.5 ns
+     - 5.4 / 0.0 ns
+     - 3.6 ns
+     - 5.4 ns
+     - 4.5 ns
+   * - ``func``, ``bist``, ``mbist_*`` inputs
+     - 9.0 ns
+     - 4.5 / -0.5 ns
+     -
+     - 4.5 ns
+     - 4.5 ns
+     -
    * - ``shift``
      - 40 ns
      - 24.0 / -0.5 ns

@@ -2,7 +2,7 @@ Aflao-RAST specification
 ========================
 
 Aflao-RAST is the display engine of a four-channel oscilloscope acquisition ASIC. Each channel delivers
-four 8-bit samples per cycle (400 MS/s at the 100 MHz clock) with a trigger marker. For every channel the
+four 8-bit samples per cycle (444 MS/s at the 111.1 MHz clock of the 9.0 ns grade) with a trigger marker. For every channel the
 block draws two persistence planes, a main view and a zoom view, each 256 columns by 64 rows of 4-bit
 saturating hit counts, and reads them out to the display memory controller on request. The block is built in
 IHP SG13G2 as one top level, ``aflao_rast``, and one hardened partition, ``rast_channel``, which is placed four
@@ -113,6 +113,11 @@ interface specification. A good WRITE is issued as one register write per cycle 
 channels in the mask, and a good COMMIT as one write to address 7. A good READOUT sets the single pending
 readout request, which the ``readout_engine`` accepts when it can start a readout. ``cmd_ready`` is low in the
 cycle after every ``cmd_last`` and stays low until the last write of the packet is issued.
+
+The decoder's first registers take ``cmd_data`` with no logic ahead of them and ``cmd_valid`` and ``cmd_last``
+through one gate each, in the same cycle as in release 1.5. ``cmd_ready`` is a register, and the late
+``cmd_valid`` and ``cmd_last`` meet the rest of its next value only in its last gate (``ready_update``, kept as
+its own module in synthesis). These registers are placed at the east side of the spine.
 
 Every dropped packet sets ``stat_cmd_error``, and a good CLEAR (opcode 4, ``count`` 0, header only) clears
 it. A CLEAR is judged like a READOUT, but it issues no write and leaves the pending readout request alone, so
@@ -495,6 +500,15 @@ skid entry is empty, so ``ro_ready`` loads nothing but the two entries, the busy
 entry is freed when its beat enters the slice. With ``ro_ready`` high this is the edge at which the beat
 before it transfers.
 
+``ro_ready`` arrives 5.5 ns into the cycle and crosses about 2.1 mm from the east edge, so it is never
+registered on its own (the beat shown in the next cycle depends on it in this one) and never gates an enable
+that then fans out. Each of the 76 registers that it controls (``ro_data``, ``ro_valid``, ``ro_last``, the drop
+flags, the skid entry's valid flag, the busy flag and the four holds) takes two next values computed from
+registers alone, one for ``ro_ready`` high and one for low, and ``ro_ready`` selects between them in a
+multiplexer directly ahead of the register (``ready_select``, kept as its own module in synthesis). These
+registers are placed at the east side of the spine, and ``ro_ready`` reaches the multiplexers through a buffer
+tree. The cycle behaviour is that of release 1.5.
+
 Reassembly depth
 ~~~~~~~~~~~~~~~~
 
@@ -684,13 +698,13 @@ access may occur in the cycle before or after ``*_BIST_EN`` changes.
      - 0
      - 0
      - 0
-     - 10 ns
+     - 9.0 ns
      - drawing and readout
    * - ``bist``
      - 0
      - 0
      - 1
-     - 10 ns
+     - 9.0 ns
      - memory BIST
    * - ``shift``
      - 1
@@ -772,8 +786,10 @@ triggers, and queued starts cancelled by a hold, drop no sample.
 Clocking
 --------
 
-The block has one clock, ``clk``, with a period of 10 ns in ``func`` and ``bist`` and 40 ns in ``shift``. The
-period is set by the SRAMs at the slow corner (1.08 V, 125 C), whose clock-to-output is 7.48 ns. Setup
+The block has one clock, ``clk``, with a period of 9.0 ns (111.1 MHz) in ``func`` and ``bist`` and 40 ns in
+``shift``, set once in constraints/grade.sdc. Release 1.5 and earlier ran at 10 ns. The period is set by the
+SRAMs at the slow corner (1.08 V, 125 C), whose clock-to-output is up to 7.48 ns in the kit's view and about
+7.83 ns with the derate, which leaves the capture register at the pins about 0.1 ns at 9.0 ns. Setup
 uncertainty is 0.3 ns, hold uncertainty 0.05 ns, and timing uses a 5% OCV derate on extracted parasitics at the
 slow and fast corners. There are no asynchronous domains. ``rst_n`` is asynchronous and is bounded by a
 ``set_max_delay`` into its synchronizer.
@@ -1015,7 +1031,7 @@ corner. The spare flop has its clock, data, scan and reset pins tied low, so it 
 sink. It stays off the scan chains, which keep their length and balance.
 
 Every register of a level must lie within 150 um (Manhattan, centre to centre) of an island with the whole
-mix, so that a fix wired on Metal2 to Metal4 stays far inside the 10 ns period. The islands are laid on a
+mix, so that a fix wired on Metal2 to Metal4 stays far inside the 9.0 ns period. The islands are laid on a
 checkerboard lattice whose pitch is the 150 um reach less 12 um, which the island's own size and
 legalisation of the registers take up. A lattice point is used only where a register lies within that pitch,
 and further islands are added beside any register still out of reach. An island is never placed within a macro
@@ -1069,10 +1085,12 @@ register in BIST, when no functional operation runs.
 Power
 -----
 
-Power is judged on the sustained workload (the testbench's ``workload`` run, 20,825 cycles at 100 MHz in
-``func``) at the typical corner (1.20 V, 25 C) with extracted parasitics. The limit is 42.0 mW for
-``rast_channel`` and 188.0 mW for the whole design, in which each partition copy counts at the partition's own
-figure. The budgets below share those limits out by unit. Registers are counted with their clock pins, and the
+Power is judged on the sustained workload (the testbench's ``workload`` run, 20,825 cycles at 111.1 MHz in
+``func``, with ``+period_ns=9.0``) at the typical corner (1.20 V, 25 C) with extracted parasitics. The limit is
+46.6 mW for ``rast_channel`` and 208.8 mW for the whole design, in which each partition copy counts at the
+partition's own figure. Both are release 1.2's energy per cycle (0.420 and 1.880 nJ) at 111.1 MHz. The budgets
+below share those limits out by unit. Each is release 1.5's budget at 10 ns scaled by 46.6 / 42.0 and rounded
+to 0.1 mW, with the margin taking the rest. Registers are counted with their clock pins, and the
 clock network is the tree's buffers and gates.
 
 .. list-table:: Power budget of ``rast_channel`` on the workload, typical corner
@@ -1082,27 +1100,27 @@ clock network is the tree's buffers and gates.
    * - Unit
      - Budget (mW)
    * - four SRAMs
-     - 14.1
+     - 15.6
    * - clock network
-     - 10.5
+     - 11.7
    * - ``window_control`` registers
-     - 4.3
+     - 4.8
    * - four ``bank_pipeline`` registers
-     - 5.0
+     - 5.5
    * - ``peak_decimator``, ``zoom_interpolator`` and ``rasterizer`` registers (gated datapath)
-     - 3.2
+     - 3.6
    * - ``readout_buffer`` registers
-     - 1.5
+     - 1.7
    * - ``write_arbiter`` registers
-     - 0.8
+     - 0.9
    * - configuration, collars and reset synchronizer registers
      - 0.2
    * - logic and hold delay cells
-     - 1.9
+     - 2.1
    * - margin
      - 0.5
    * - total, the specification's limit
-     - 42.0
+     - 46.6
 
 .. list-table:: Power budget of the whole design on the workload, typical corner
    :header-rows: 1
@@ -1111,21 +1129,21 @@ clock network is the tree's buffers and gates.
    * - Part
      - Budget (mW)
    * - four ``rast_channel`` copies
-     - 168.0
+     - 186.4
    * - clock trunk and spine tree
-     - 6.5
+     - 7.2
    * - ``readout_engine``
-     - 6.3
+     - 7.0
    * - ``acq_input``
-     - 2.2
+     - 2.4
    * - ``command_decoder``
-     - 1.5
+     - 1.7
    * - ``mbist_controller``, ``test_control``, repeaters and port buffers
-     - 2.3
+     - 2.6
    * - margin
-     - 1.2
+     - 1.5
    * - total, the specification's limit
-     - 188.0
+     - 208.8
 
 Two rules of the implementation keep the clock network inside its budget. The readout slots sit behind the
 gates listed under Scan and clock gating, since they load in under a tenth of the cycles. After the tree is
