@@ -38,6 +38,11 @@ netlist-bench:
 mutant-proofs:
 	scripts/mutant_proofs.sh
 
+# release 1.5's readout engine and command decoder against the current RTL; each bad input must fail
+.PHONY: rtl-equiv
+rtl-equiv:
+	scripts/rtl_equiv.sh
+
 # a harness that leaves an input of the proved module open must stop the proofs before sby
 unconnected_reason = '^mutant_proofs: p109 input mbist_mode of u_mutant \(command_decoder_m109\) is unconnected$$'
 

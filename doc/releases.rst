@@ -90,7 +90,8 @@ runs/signoff.csv, which holds those of the latest closing build.
      - 30, 31
      - 40.349, 179.093
 
-The power goals of 42.0 and 188.0 mW apply from release 1.2 on. Each figure is given by the run record of its
+The power goals of 42.0 and 188.0 mW apply to releases 1.2 to 1.5, at 10 ns. Release 1.6 is the 9.0 ns grade,
+with goals of 46.6 and 208.8 mW, the same energy per cycle. Each figure is given by the run record of its
 release.
 
 
@@ -102,7 +103,11 @@ sign-off configurations. The steps are:
 
 1. Clone the repository and check out the commit in the column "Rebuild from" above.
 2. Make build/ a link to an empty folder. From release 1.2 on, the closing builds had the locked files copied
-   in, so that sign-off's ``lock`` check compared them, and a rebuild should do the same.
+   in, so that sign-off's ``lock`` check compared them, and a rebuild should do the same with the files locked
+   for that release. Release 1.6 changed the locked limits to the 9.0 ns grade, so releases 1.2 to 1.5 are
+   rebuilt with the limits files committed at their own commit (10 ns, 42.0 and 188.0 mW) and are signed off
+   against those. Their ``signoff lock`` check then reports the difference from the current lock, which is the
+   new grade and not a fault of the release.
 3. Run ``make -j2 signoff FLOW_CORES=8``.
 
 A stage repeats its result exactly only at the thread count of the closing build, which was 8 flow threads
