@@ -42,6 +42,8 @@ step early_top make -s ci-early-top
 step floorplan_channel make -s ci-floorplan-channel
 step floorplan_check_fails make -s ci-floorplan-bad-input
 step mode_proofs make -s mode-proofs
+step rtl_equiv make -s rtl-equiv
+step mutant_proofs_bad_input make -s mutant-proofs-bad-input
 
 for name in "${failures[@]}"; do
   echo "failed: $name"
