@@ -21,7 +21,7 @@ Top-level ports
    * - ``clk``
      - in
      - 1
-     - clock, 100 MHz in function and BIST, 25 MHz in scan shift
+     - clock, 111.1 MHz (9.0 ns) in function and BIST, 25 MHz in scan shift
    * - ``rst_n``
      - in
      - 1
@@ -154,7 +154,9 @@ Command link
 ------------
 
 The host sends packets on ``cmd_data``, ``cmd_valid``, ``cmd_last`` and ``cmd_ready``. A packet is a header
-word followed by ``count`` data words and ends at the word with ``cmd_last`` at 1.
+word followed by ``count`` data words and ends at the word with ``cmd_last`` at 1. A word transfers at the
+clock edge at which ``cmd_valid`` and ``cmd_ready`` are both high. ``cmd_ready`` comes from a register, and the
+inputs may arrive up to 5.5 ns after the clock at the 9.0 ns grade (integration notes, Port budgets).
 
 .. list-table:: Header word
    :header-rows: 1
@@ -312,7 +314,9 @@ Bits ``[4i+3:4i]`` (``i`` = 0 to 15) carry the count of column ``16g + i``, a va
 is high on beat 8,191 only. Every beat's counts are cleared in the planes as the beat is read, so every hit
 appears in exactly one readout. Once ``ro_valid`` is high it stays high, and ``ro_data`` and ``ro_last`` stay
 stable, until the beat transfers. ``ro_ready`` may change freely and may stay low for any time without loss.
-Between readouts ``ro_valid`` is low.
+Between readouts ``ro_valid`` is low. ``ro_data``, ``ro_valid`` and ``ro_last`` come from registers, and
+``ro_ready`` acts in the cycle in which it is high, so a beat transfers at every edge with both high and the
+link carries one beat per cycle. ``ro_ready`` may arrive up to 5.5 ns after the clock at the 9.0 ns grade.
 
 
 Status
