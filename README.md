@@ -14,14 +14,14 @@ per bank, with memory BIST and full scan.
 Status
 ------
 
-Release 1.5 is signed off, with one unit budget open (below). CONTROL `zoom_off` is part of the RTL, and every
-flow stage, sign-off, the power scripts and the flat check read one standard-cell Liberty, the PDK's revision
-0.1.4. The figures come from one uninterrupted `make -j2 signoff FLOW_CORES=8` in a fresh clone of 39103d5,
-which ended with `SIGNOFF PASS` on both levels, and `signoff run --release` passed after it
-(runs/r32_closing_build.rst, with the change against release 1.4 in runs/r31_liberty_rebuild.rst). The later
-commits add its records, the extra DRC target and comments. CI (`bash .ci/run`) passed at a8ce3fe, the records
-commit, with 8 passed and 0 failed. Release 1.4 is rebuilt from a clean clone of c7e2f96
-(doc/releases.rst).
+The head of this branch is release 1.6, the 9.0 ns grade (111.1 MHz in `func` and `bist`), and it is not yet
+signed off: its limits are locked at 9.0 ns with power goals of 46.6 and 208.8 mW, and its closing build has not
+ended. Release 1.5 timed at 9.0 ns failed on `ro_ready` into the readout registers and on the partition's BIST
+inputs (runs/r33_grade_9ns.rst), and the changes for both and for the partition's clock tree are in
+runs/r34_grade_rebuild.rst. The table below is release 1.5, signed off at 10 ns from one uninterrupted
+`make -j2 signoff FLOW_CORES=8` in a fresh clone of 39103d5 (runs/r32_closing_build.rst), and it stays
+buildable and signed off against its own 10 ns limits from that commit (doc/releases.rst). CI passed at
+a8ce3fe, the release 1.5 records commit.
 
 Slacks are given slow / typical / fast, the worst of the three modes.
 
