@@ -45,7 +45,7 @@ set out_of [functional_pins [get_pins -of_objects $partitions -filter "direction
 set out [open $::env(BOUNDARY_OUT) w]
 foreach {direction pins} [list into $into out_of $out_of] {
   foreach {side name} {max setup min hold} {
-    set ends [find_timing_paths -path_delay $side -through $pins -group_path_count 1]
+    set ends [find_timing_paths -path_delay $side -through $pins -group_path_count 1 -sort_by_slack]
     set slack [expr {[llength $ends] ? [format %.4f [get_property [lindex $ends 0] slack]] : "none"}]
     puts $out "boundary mode=$::env(BOUNDARY_MODE) corner=[regsub {_.*} $::env(BOUNDARY_CORNER) {}] direction=$direction side=$name slack=$slack"
     if {[llength $ends]} {

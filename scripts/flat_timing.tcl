@@ -212,7 +212,7 @@ if {$endpoint_limit ne ""} {
 # paths across the partition boundary
 set boundary [get_pins -of_objects $partitions]
 foreach {side name} {max setup min hold} {
-  set ends [find_timing_paths -path_delay $side -through $boundary -group_path_count 1]
+  set ends [find_timing_paths -path_delay $side -through $boundary -group_path_count 1 -sort_by_slack]
   if {[llength $ends]} {
     lappend summary [format boundary_$name=%.3f [get_property [lindex $ends 0] slack]]
   } else {
@@ -235,7 +235,7 @@ set out_of [functional_pins [get_pins -of_objects $partitions -filter "direction
 set boundary_file [open $reports/boundary.txt w]
 foreach {direction pins} [list into $into out_of $out_of] {
   foreach {side name} {max setup min hold} {
-    set ends [find_timing_paths -path_delay $side -through $pins -group_path_count 1]
+    set ends [find_timing_paths -path_delay $side -through $pins -group_path_count 1 -sort_by_slack]
     set slack [expr {[llength $ends] ? [format %.4f [get_property [lindex $ends 0] slack]] : "none"}]
     puts $boundary_file "boundary mode=$mode corner=$corner direction=$direction side=$name slack=$slack"
   }
@@ -246,7 +246,7 @@ close $boundary_file
 # In shift mode scan_en is left free, so its network into every scan flop is timed.
 if {$mode eq "shift"} {
   foreach {side name} {max setup min hold} {
-    set ends [find_timing_paths -path_delay $side -from [get_ports scan_en] -group_path_count 1]
+    set ends [find_timing_paths -path_delay $side -from [get_ports scan_en] -group_path_count 1 -sort_by_slack]
     if {![llength $ends]} {
       lappend failures scan_en_untimed
       continue
