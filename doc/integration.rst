@@ -121,7 +121,7 @@ Each ``rast_channel`` copy is timed at its own level against the budgets below, 
 arrival at the partition's own sinks. Its inputs are registered at the edge and its outputs come from
 registers, so the top keeps 60% of the period for the spine logic and wires on each side of a partition pin.
 The BIST broadcast inputs (``mbist_*``) are split half and half in ``func`` and ``bist``. Their few wires come
-from registers beside the partitions, with over 4.8 ns to spare in release 1.5's flat check at 9.0 ns, while
+from registers beside the partitions, with over 2.5 ns to spare in release 1.5's flat check at 9.0 ns, while
 the partition's hold delay on those inputs took its whole 3.6 ns share (runs/r33_grade_9ns.rst).
 The minimum input delay of -0.5 ns leaves cross-level skew and on-chip variation on the partition's side,
 where its own hold repair sees them. ``rst_n`` reaches only the reset synchronizer (and, in shift, every

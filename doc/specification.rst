@@ -1089,8 +1089,8 @@ Power is judged on the sustained workload (the testbench's ``workload`` run, 20,
 ``func``, with ``+period_ns=9.0``) at the typical corner (1.20 V, 25 C) with extracted parasitics. The limit is
 46.6 mW for ``rast_channel`` and 208.8 mW for the whole design, in which each partition copy counts at the
 partition's own figure. Both are release 1.2's energy per cycle (0.420 and 1.880 nJ) at 111.1 MHz. The budgets
-below share those limits out by unit. Each is release 1.5's budget at 10 ns scaled by 46.6 / 42.0 and rounded
-to 0.1 mW, with the margin taking the rest. Registers are counted with their clock pins, and the
+below share those limits out by unit. Each is release 1.5's budget at 10 ns scaled by 46.6 / 42.0 (the same
+energy per cycle), to 0.01 mW, with the margin taking the rest. Registers are counted with their clock pins, and the
 clock network is the tree's buffers and gates.
 
 .. list-table:: Power budget of ``rast_channel`` on the workload, typical corner
@@ -1100,25 +1100,25 @@ clock network is the tree's buffers and gates.
    * - Unit
      - Budget (mW)
    * - four SRAMs
-     - 15.6
+     - 15.64
    * - clock network
-     - 11.7
+     - 11.65
    * - ``window_control`` registers
-     - 4.8
+     - 4.77
    * - four ``bank_pipeline`` registers
-     - 5.5
+     - 5.55
    * - ``peak_decimator``, ``zoom_interpolator`` and ``rasterizer`` registers (gated datapath)
-     - 3.6
+     - 3.55
    * - ``readout_buffer`` registers
-     - 1.7
+     - 1.66
    * - ``write_arbiter`` registers
-     - 0.9
+     - 0.89
    * - configuration, collars and reset synchronizer registers
-     - 0.2
+     - 0.22
    * - logic and hold delay cells
-     - 2.1
+     - 2.11
    * - margin
-     - 0.5
+     - 0.56
    * - total, the specification's limit
      - 46.6
 
@@ -1129,19 +1129,19 @@ clock network is the tree's buffers and gates.
    * - Part
      - Budget (mW)
    * - four ``rast_channel`` copies
-     - 186.4
+     - 186.40
    * - clock trunk and spine tree
-     - 7.2
+     - 7.21
    * - ``readout_engine``
-     - 7.0
+     - 6.99
    * - ``acq_input``
-     - 2.4
+     - 2.44
    * - ``command_decoder``
-     - 1.7
+     - 1.66
    * - ``mbist_controller``, ``test_control``, repeaters and port buffers
-     - 2.6
+     - 2.55
    * - margin
-     - 1.5
+     - 1.55
    * - total, the specification's limit
      - 208.8
 

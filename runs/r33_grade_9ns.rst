@@ -51,8 +51,11 @@ Only the slow corner fails. Hold is unchanged by the period.
      - 0
      - +0.319 / +0.186 / +0.101
 
-The flat check's boundary paths kept +4.822 ns of setup at the slow corner, insertion 3.892 ns, skew 0.381 ns
-and spine share 0.017 ns, as at 10 ns.
+The flat check's summary gave +4.822 ns of setup through the partition pins at the slow corner, which turned out
+to be the reset's recovery path, since the check took the first path group's path (fixed in 942986f). Taken
+over all groups, the worst setup into a partition was +3.400 ns, and no BIST register of a partition had an
+endpoint under +2.5 ns (``FLAT_ENDPOINT_SLACK=2.5``, ``func``, slow). Insertion was 3.892 ns, skew 0.381 ns and
+spine share 0.017 ns, as at 10 ns.
 
 Failing classes
 ---------------

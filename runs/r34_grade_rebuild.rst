@@ -46,8 +46,8 @@ BIST broadcast
 --------------
 
 The failing paths were the partition's first BIST registers, each behind three hold delay cells (about 2.0 ns at
-the slow corner) inside a 3.6 ns share. The flat check kept +4.822 ns on every boundary path at 9.0 ns, so the
-top side had room. 11e1ddf gives the ``mbist_*`` inputs 4.5 ns on each side, and the same release 1.5 partition
+the slow corner) inside a 3.6 ns share. In the flat check at 9.0 ns every BIST input path kept more than +2.5 ns,
+so the top side had room. 11e1ddf gives the ``mbist_*`` inputs 4.5 ns on each side, and the same release 1.5 partition
 then passes at 9.0 ns with +0.123 ns, limited by the ``A_DOUT`` capture. No register stage was added, and
 ``mbist_done`` keeps its cycle.
 
