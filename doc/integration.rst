@@ -30,23 +30,23 @@ display memory controller to the mean insertion delay below, at each corner.
      - Earliest to latest sink
      - Mean at the top's own registers
    * - slow (1.08 V, 125 C)
-     - 3.617 ns
-     - 3.387 to 3.903 ns
-     - 3.562 ns
+     - 3.606 ns
+     - 3.394 to 3.782 ns
+     - 3.591 ns
    * - typical (1.20 V, 25 C)
-     - 2.357 ns
-     - 2.182 to 2.535 ns
-     - 2.291 ns
+     - 2.356 ns
+     - 2.197 to 2.479 ns
+     - 2.320 ns
    * - fast (1.32 V, -40 C)
-     - 1.664 ns
-     - 1.535 to 1.793 ns
-     - 1.607 ns
+     - 1.665 ns
+     - 1.550 to 1.766 ns
+     - 1.633 ns
 
-These are late arrivals with the 5% on-chip-variation derate, measured over all 20,897 sinks of the merged
+These are late arrivals with the 5% on-chip-variation derate, measured over all 20,925 sinks of the merged
 design by the flat timing check of ``make checks`` in ``func``, on sign-off's extraction of both levels in the
-closing build of release 1.3 at commit b242a08 (runs/r27_closing_build.rst). The top's own registers sit
-0.055 ns before the mean over all sinks at the slow corner, and their mean lies within 0.065 ns of each
-partition copy's mean at every corner.
+closing build of release 1.6 at 9b55547 (runs/r35_closing_build.rst). The top's own registers sit 0.015 ns
+before the mean over all sinks at the slow corner, and each partition copy's mean lies within 0.032 ns of
+theirs at every corner.
 
 Port budgets
 ------------
@@ -90,15 +90,10 @@ stayed in ns when the grade went from 10 ns to 9.0 ns, and the block's own share
 and 5.5 ns to 3.5 ns. ``rst_n`` has no budget. It may be asserted at
 any time, and its release is synchronized inside the block.
 
-In the closing build of release 1.3 (commit b242a08) the command and readout budgets leave the slack below at
-the slow corner, in ``func`` and ``bist`` alike. The figures come from the flat timing check of ``make checks``,
-which counts each budget from a register near the mean insertion delay given above. The top's own registers,
-which capture ``ro_ready``, now sit 0.055 ns before that mean, where they sat 0.19 ns after it in release 1.2,
-so this path lost the difference. The top's sign-off run of release 1.3 reads a worst setup slack of +0.259 ns.
-It times the partitions by their Liberty views, so only the top's own registers can serve as its reference,
-and it read the flow platform's copy of the standard-cell library, which has no pin capacitance ranges
-(runs/r14_port_reference.rst). From release 1.5 sign-off reads the same library as the flat check (see Standard-cell
-Liberty).
+In the closing build of release 1.6 (commit 9b55547) the command and readout budgets leave the slack below at the
+slow corner, in ``func`` and ``bist`` alike, from the flat timing check, which counts each budget from a register
+near the mean insertion delay given above. ``ro_ready`` and ``cmd_valid`` meet one gate ahead of their registers
+(Aflao-RAST specification, Readout and Command decoder).
 
 .. list-table:: Worst ``cmd_*`` and ``ro_*`` paths, flat timing check, slow corner
    :header-rows: 1
@@ -108,11 +103,13 @@ Liberty).
      - Slack
    * - input
      - ``ro_ready`` to the ``u_readout_engine/ro_data`` registers
-     - +0.071 ns
+     - +0.157 ns
+   * - input
+     - ``cmd_valid`` and ``cmd_last``
+     - above +0.5 ns
    * - output
-     - not in the check's report of the ten worst paths of the clock group, all ``ro_ready`` inputs
-     - above +0.157 ns
-
+     - ``u_readout_engine/ro_data[42]`` to ``ro_data[42]``
+     - +0.335 ns
 
 Partition budgets
 -----------------
@@ -160,9 +157,10 @@ register through the test bypass), so it has a bound instead of a clocked budget
      - 24.0 ns
      - 20.0 ns
 
-The flat timing check of the release 1.3 closing build (commit b242a08) reads the four partition copies with the top, each on its own
-extraction, and reports the worst path through any partition pin. These are the slacks that close the budgets
-above across the boundary.
+The flat timing check of the release 1.6 closing build (commit 9b55547, boundary figures taken again at 942986f)
+reads the four partition copies with the top, each on its own extraction, and reports the worst path through
+any functional partition pin, into and out of the partitions. These are the slacks that close the budgets above
+across the boundary.
 
 .. list-table:: Worst slack of paths through a partition pin, flat, closing build
    :header-rows: 1
@@ -173,28 +171,28 @@ above across the boundary.
      - Hold
    * - ``func``, ``bist``
      - slow
-     - +6.183 ns
-     - +1.988 ns
+     - +1.145 ns
+     - +1.286 ns
    * - ``func``
      - typical
-     - +7.576 ns
-     - +1.151 ns
+     - +4.161 ns
+     - +0.749 ns
    * - ``func``, ``bist``
      - fast
-     - +8.359 ns
-     - +0.688 ns
+     - +5.847 ns
+     - +0.442 ns
    * - ``shift``
      - slow
-     - +11.657 ns
-     - +1.254 ns
+     - +11.965 ns
+     - +1.286 ns
    * - ``shift``
      - fast
-     - +16.839 ns
-     - +0.451 ns
+     - +16.948 ns
+     - +0.442 ns
 
 The partition's budgets assume the mean arrival at its own sinks. Measured from the partition's clock root
 (the first cell on its ``clk`` net) in the same flat runs, that mean is the same for all four copies within
-5 ps.
+6 ps.
 
 .. list-table:: Mean clock insertion delay inside a partition, from its clock root
    :header-rows: 1
@@ -203,14 +201,14 @@ The partition's budgets assume the mean arrival at its own sinks. Measured from 
      - Mean over the four copies
      - Range over the copies
    * - slow
-     - 1.834 ns
-     - 1.833 to 1.834 ns
+     - 1.781 ns
+     - 1.779 to 1.785 ns
    * - typical
-     - 1.200 ns
-     - 1.200 to 1.200 ns
+     - 1.168 ns
+     - 1.167 to 1.171 ns
    * - fast
-     - 0.844 ns
-     - 0.844 to 0.844 ns
+     - 0.823 ns
+     - 0.822 to 0.825 ns
 
 
 Margin on partition arcs
@@ -230,32 +228,35 @@ must add the margins below to every setup and hold check on an arc through a par
      - Hold
    * - slow
      - 0.20 ns
-     - 0.20 ns
+     - 0.30 ns
    * - typical
      - 0.15 ns
-     - 0.15 ns
+     - 0.20 ns
    * - fast
      - 0.10 ns
      - 0.15 ns
 
-The margins come from the release 1.5 closing build at 39103d5 (runs/r32_closing_build.rst), in which sign-off,
-the views and the flat check read the same standard-cell Liberty, so no part of them is owed to the library any
-more. ``make boundary-compare`` found the top's sign-off more optimistic than the flat check by at most 0.033 /
-0.022 / 0.017 ns on setup out of the partitions and 0.028 / 0.025 / 0.024 ns on hold out of them (slow /
-typical / fast), and by 0.105 / 0.127 / 0.124 ns on hold into them in ``func`` and ``bist`` and 0.188 ns in
-``shift`` at the slow corner. The arcs into a partition leave out the 5% derates on the partition's own clock
-tree (view clock paths up to 1.980 / 1.288 / 0.913 ns) and on its data path from the pin to the register (about
-1.76 / 1.12 / 0.74 ns, runs/r28_boundary_split.rst), together about 0.19 / 0.12 / 0.08 ns. Each margin covers
-the larger of the measured difference and that estimate at its corner, rounded up to 0.05 ns.
+The margins come from the release 1.6 closing build at 9b55547 (runs/r35_closing_build.rst). The hold
+margins were read path by path (scripts/boundary_paths.sh): for each group of partition inputs, the worst hold
+path of the top's sign-off session on the views against the same group's worst in the flat check, in ``func``
+and ``shift``, with the difference split into the partition's clock tree, its data path from the pin to the
+register, the top's side and the rest. Flat minus sign-off reached -0.266 / -0.157 / -0.096 ns (slow / typical /
+fast), on ``mbist_a_op`` and ``mbist_a_addr`` into the partitions, the same in ``func`` and ``shift``. Of that,
+the derate on the partition's clock tree takes about 0.08 / 0.05 / 0.04 ns and the derate on its data path
+0.09 to 0.13 ns at the slow corner, and the top's side and the view's own hold arc make the rest, with either
+sign. Out of the partitions the difference is at most 0.037 / 0.032 / 0.034 ns on setup and 0.037 / 0.032 /
+0.028 ns on hold (``make boundary-compare``). Each margin covers the largest difference at its corner and, on
+setup into the partitions, the estimate of the two derates (about 0.19 / 0.12 / 0.08 ns), rounded up to
+0.05 ns. Release 1.5's margins, 0.20 / 0.15 / 0.15 ns on hold, were derived from the worst path of each
+direction only, which missed groups that are less critical but more optimistic in the views.
 
 The views cannot carry the derate themselves, because ``write_timing_model`` has no option to keep it and a
-written check arc does not keep its clock and data parts apart. The top's sign-off therefore stays up to 0.188 ns
+written check arc does not keep its clock and data parts apart. The top's sign-off therefore stays up to 0.27 ns
 from the flat check on partition arcs, more than 50 ps, and the margin stands in for it. Two checks are not in
 the views at all and are timed by the flat check only. The release of ``rst_n`` from the top's synchronizer
 (``u_test_control/u_reset_sync/stage2``) into each partition's reset synchronizer (``u_reset_sync/stage1``) has
-no hold arc in the view, and the flat check gives it +2.158 / +1.238 / +0.732 ns of removal slack. In ``shift``
-the 20 ns bound on ``rst_n`` ignores clock latency, which the view's arc cannot leave out (+10.091 ns at the slow
-corner, flat).
+no hold arc in the view, and the flat check gives it +1.729 / +0.998 / +0.598 ns of removal slack. In ``shift``
+the 20 ns bound on ``rst_n`` ignores clock latency, which the view's arc cannot leave out.
 
 
 Reset and mode sequencing
@@ -312,10 +313,10 @@ added on the functional SRAM paths beyond each macro's own BIST multiplexer.
 Power
 -----
 
-Power of one ``rast_channel`` on the sustained workload (the testbench's ``workload`` run, ``func``, 100 MHz), from
-the sign-off extraction of the release 1.5 closing build at 39103d5 (``make power-corners``,
-runs/r32_closing_build.rst). The whole design takes 179.09 mW at the typical corner, of which the top's own
-cells are 17.70 mW.
+Power of one ``rast_channel`` on the sustained workload (the testbench's ``workload`` run, ``func``, 111.1 MHz),
+from the sign-off extraction of the release 1.6 closing build at 9b55547 (``make power-corners``,
+runs/r35_closing_build.rst). The whole design takes 198.28 mW at the typical corner, of which the top's own
+cells are 20.81 mW.
 
 .. list-table:: ``rast_channel`` power on the workload (mW)
    :header-rows: 1
@@ -327,30 +328,30 @@ cells are 17.70 mW.
      - leakage
      - of which SRAM
    * - slow (1.08 V, 125 C)
-     - 32.15
-     - 27.19
-     - 4.91
-     - 0.049
-     - 10.87
+     - 35.35
+     - 29.91
+     - 5.39
+     - 0.050
+     - 12.08
    * - typical (1.20 V, 25 C)
-     - 40.33
-     - 34.35
-     - 5.97
-     - 0.010
-     - 14.07
+     - 44.35
+     - 37.79
+     - 6.55
+     - 0.011
+     - 15.63
    * - fast (1.32 V, -40 C)
-     - 50.75
-     - 43.53
-     - 7.19
+     - 55.81
+     - 47.90
+     - 7.88
      - 0.025
-     - 18.49
+     - 20.54
 
 Sign-off's power analysis weighs each SRAM's enable pins as independent, while the RTL ties ``A_MEN`` to
 ``A_REN`` and ``B_MEN`` to ``B_WEN``. The project's estimate with the tied enables (scripts/power_breakdown.py,
-runs/r16_power_baseline.rst, SRAM power) counts the SRAM clock pins with each corner's SRAM Liberty. A power plan
-should take the larger figure of each row.
+runs/r16_power_baseline.rst, SRAM power) counts the SRAM clock pins with each corner's SRAM Liberty at 9.0 ns.
+A power plan should take the larger figure of each row.
 
-.. list-table:: ``rast_channel`` power on the workload, as signed off and with the tied SRAM enables (mW)
+.. list-table:: ``rast_channel`` power on the workload at 9.0 ns, as signed off and with the tied SRAM enables (mW)
    :header-rows: 1
 
    * - corner
@@ -358,17 +359,20 @@ should take the larger figure of each row.
      - SRAM clock pins added by the tied enables
      - estimate with the tied enables
    * - slow
-     - 32.15
-     - 7.93
-     - 40.08
+     - 35.35
+     - 8.81
+     - 44.16
    * - typical
-     - 40.33
-     - 10.41
-     - 50.74
+     - 44.35
+     - 11.56
+     - 55.91
    * - fast
-     - 50.75
-     - 13.18
-     - 63.93
+     - 55.81
+     - 14.64
+     - 70.45
+
+With the tied enables the partition would be 9.3 mW over its 46.6 mW goal at the typical corner, and the design
+(four copies) about 35.7 mW over 208.8 mW. The goals are judged on sign-off's figure.
 
 
 Hand-off views
@@ -588,7 +592,7 @@ Release 1.4 added CONTROL ``zoom_off`` to the partition in metal alone, with thr
 register, so it takes no spare.
 
 The table below is generated from the released databases by ``make views`` and lists any cells in use. The copy
-here was written by the closing build of release 1.4 (runs/r30_closing_build.rst) and still shows the five
-spares of its ECO. It will be written again by the release 1.5 closing build.
+here was written by the closing build of release 1.6 (runs/r35_closing_build.rst): 55 islands in the partition
+and 29 at the top, none in use.
 
 .. include:: spare_islands.inc

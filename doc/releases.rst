@@ -56,6 +56,13 @@ runs/signoff.csv, which holds those of the latest closing build.
      - runs/r32_closing_build.rst
      - CONTROL ``zoom_off`` folded into the RTL, one standard-cell Liberty (PDK revision 0.1.4) at every
        stage
+   * - 1.6
+     - 9b55547
+     - 9b55547
+     - see runs/r35
+     - runs/r35_closing_build.rst
+     - the 9.0 ns grade (111.1 MHz): ``ro_ready``, ``cmd_valid`` and ``cmd_last`` one gate ahead of their
+       registers, BIST inputs split half and half, partition tree at 250 um without its port repeater
 
 .. list-table:: Sign-off of each release
    :header-rows: 1
@@ -89,6 +96,10 @@ runs/signoff.csv, which holds those of the latest closing build.
      - ``rast_channel`` 29, ``aflao_rast`` 30
      - 30, 31
      - 40.349, 179.093
+   * - 1.6
+     - ``rast_channel`` 29, ``aflao_rast`` 30
+     - 30, 31
+     - 44.368, 198.284 (goals 46.6, 208.8)
 
 The power goals of 42.0 and 188.0 mW apply to releases 1.2 to 1.5, at 10 ns. Release 1.6 is the 9.0 ns grade,
 with goals of 46.6 and 208.8 mW, the same energy per cycle. Each figure is given by the run record of its
@@ -361,3 +372,23 @@ spare islands and ECO rounds. The partition's ECO rounds now repair antennas aga
 the top's do (39103d5), and the top's rounds stop if the spine's delay stages change. The margin on partition
 arcs was derived again on the new views (0.20 / 0.15 / 0.10 ns on setup, 0.20 / 0.15 / 0.15 ns on hold), and
 the kit's extra DRC rules stay outside the sign-off configurations, run by ``make drc-extra``.
+
+
+Release 1.6
+-----------
+
+Release 1.6 is the 9.0 ns grade (111.1 MHz in ``func`` and ``bist``, ``shift`` at 40 ns) with the same outline,
+floorplan, partitioning, memories and ports. It is signed off at 9b55547 by its closing build
+(runs/r35_closing_build.rst): ``SIGNOFF PASS`` on both levels at 9.0 ns and with ``--release``, both power goals
+met (44.368 of 46.6 mW, 198.284 of 208.8 mW), every project check passing. The period is set once, in
+constraints/grade.sdc.
+
+Release 1.5 timed at 9.0 ns failed on two classes (runs/r33_grade_9ns.rst). ``ro_ready`` now selects between two
+register-only next values ahead of each register that it controls, and ``cmd_valid`` and ``cmd_last`` enter only
+``cmd_ready``'s last gate (4969707), with no register added and the equivalence with release 1.5 proved by
+``make rtl-equiv``. The partition's BIST inputs take half the period on each side (11e1ddf). The partition's
+clock tree puts buffers every 250 um and leaves out the tree builder's long-wire repair of the ``clk`` port
+(b492953), which removes the repeater and 88 ``buf_16`` of release 1.5 (runs/r34_grade_rebuild.rst). The unit
+power budgets are release 1.5's scaled by 46.6 / 42.0. The top's clock network and ``acq_input`` miss theirs,
+which is open. The hold margins on partition arcs are derived again from a path-by-path reading (0.30 / 0.20 /
+0.15 ns).

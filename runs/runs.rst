@@ -639,3 +639,48 @@ before the clock tree. Area is standard-cell area without macros. A dash means t
      - clean
      - 263,696
      - r32_closing_build
+   * - release 1.5 databases timed at 9.0 ns
+     - both
+     - 39103d5
+     - sign-off timing, flat check; ``ro_ready`` and the BIST inputs fail
+     - -0.829
+     - -33.447
+     - +0.101
+     - -
+     - -
+     - -
+     - r33_grade_9ns
+   * - tree builder at 180 to 300 um on the partition's placement
+     - ``rast_channel``
+     - 77aef4d
+     - clock tree; 1,115 ``buf_16`` at 250 um against 1,203 at 200 um
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r34_grade_rebuild
+   * - release 1.6 closing build (one run, 2 h 43 min)
+     - ``rast_channel``
+     - 9b55547
+     - sign-off at 9.0 ns, ``--release``; clock network 11.095 mW against 11.65 mW
+     - +0.118
+     - 0
+     - +0.076
+     - 0
+     - clean
+     - 594,396
+     - r35_closing_build
+   * - release 1.6 closing build (one run, 2 h 43 min)
+     - ``aflao_rast``
+     - 9b55547
+     - sign-off at 9.0 ns, ``--release``; flat setup +0.131 / +1.266 / +1.892 and hold +0.339 / +0.187 /
+       +0.094 ns; top clock network 7.425 mW against 7.21 mW
+     - +0.169
+     - 0
+     - +0.150
+     - 0
+     - clean
+     - 270,346
+     - r35_closing_build

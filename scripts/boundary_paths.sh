@@ -1,0 +1,52 @@
+#!/usr/bin/env bash
+# usage: [BOUNDARY_PATHS_BUILD=DIR] [BOUNDARY_PATHS_MODE=shift] scripts/boundary_paths.sh [CORNER...]
+set -uo pipefail
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+
+export BOUNDARY_PATHS_BUILD=${BOUNDARY_PATHS_BUILD:-$root/build}
+export BOUNDARY_PATHS_MODE=${BOUNDARY_PATHS_MODE:-shift}
+export BOUNDARY_PATHS_OUT=${BOUNDARY_PATHS_OUT:-$BOUNDARY_PATHS_BUILD/boundary_paths}
+corners=${*:-slow fast}
+mode=$BOUNDARY_PATHS_MODE
+
+declare -A extraction=([slow]=slow_1p08V_125C [typ]=typ_1p20V_25C [fast]=fast_1p32V_m40C)
+
+status=0
+for corner in $corners; do
+  out=$BOUNDARY_PATHS_OUT/$mode.$corner
+  mkdir -p "$out"
+
+  # sign-off first, since the flat session reads sign-off's pins
+  for side in signoff flat split; do
+    BOUNDARY_PATHS_CORNER=$corner BOUNDARY_PATHS_SIDE=$side \
+      sta -no_init -no_splash -threads "${BOUNDARY_PATHS_THREADS:-4}" -exit scripts/boundary_paths.tcl \
+      >"$out/$side.log" 2>&1
+    line=$(grep '^boundary_paths ' "$out/$side.log" | tail -1)
+    echo "${line:-boundary_paths side=$side mode=$mode corner=$corner result=FAIL reason=no_summary}"
+    if [[ $line != *result=PASS* ]]; then
+      status=1
+      continue 2
+    fi
+  done
+
+  # known slacks
+  for known in signoff:$BOUNDARY_PATHS_BUILD/boundary/$mode.${extraction[$corner]}.txt \
+               flat:$BOUNDARY_PATHS_BUILD/checks/flat_timing/$mode.$corner/boundary.txt; do
+    side=${known%%:*}
+    file=${known#*:}
+    if [ ! -f "$file" ]; then
+      echo "known slacks side=$side corner=$corner: no $file"
+    elif cmp -s "$out/$side.boundary.txt" "$file"; then
+      echo "known slacks side=$side corner=$corner: same as $file"
+    else
+      echo "known slacks side=$side corner=$corner: differ from $file"
+      status=1
+    fi
+  done
+
+  cat "$out/split.txt"
+done
+
+exit $status
