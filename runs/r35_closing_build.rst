@@ -201,6 +201,10 @@ others. The worst group in release 1.5 at 10 ns, read the same way, was ``mbist_
 partition arcs are derived again from these figures as 0.30 / 0.20 / 0.15 ns (doc/integration.rst, Margin on
 partition arcs), with the setup margins unchanged at 0.20 / 0.15 / 0.10 ns.
 
+The script fails when a session's slacks differ from the comparison's: pointed at the closing build's own
+folders, whose flat figures still named the reset's recovery path on setup into the partitions, it stopped with
+``known slacks side=flat corner=slow: differ from .../checks/flat_timing/func.slow/boundary.txt`` (exit 1).
+
 Not read: setup path by path, ``bist`` apart from ``func``, ``shift`` at the typical corner, and the cause of d
 inside the views.
 
