@@ -42,6 +42,11 @@ view's ``candidate``, whose reason stands in runs/r31_liberty_rebuild.rst), and 
 reset), which p109 proves harmless. The draw moved by one number because the RTL changed. The partition's RTL did
 not change.
 
+The change touches the readout engine's output slice, not the arbiter, the bank pipeline or the readout order.
+``make model`` ran again on this RTL's commit all the same: both Murphi models pass (readout messages 1,499,131
+states in 69 s, bank pipeline 2,854,265 states in 81 s), as before. The models describe the messages and the bank
+cycle, not the slice's logic, so they do not check the rewrite itself.
+
 BIST broadcast
 --------------
 
