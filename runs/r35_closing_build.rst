@@ -213,12 +213,18 @@ The kit's extra DRC rules
 
 ``make drc-extra-rast_channel`` and ``make drc-extra-aflao_rast`` (``DRC_EXTRA_JOBS=2``) started on each level's
 final GDS of this build as soon as it was written: the partition at 22:53 UTC, the top with its partitions merged
-at 23:39 UTC. Neither had ended when this record was written.
+at 23:39 UTC. At 02:20 UTC neither had ended. In both, the front-end, back-end and well decks had finished with no
+marker (0 items in front.lyrdb, back.lyrdb and wells.lyrdb of each run), and the kit's maximal deck, which holds
+the latch-up rules and runs on one thread, had used 204 CPU minutes on the partition and 152 on the top, against
+102 and 142 minutes for the whole latch-up deck on releases 1.5 and 1.4. The two runs shared the machine with the
+closing build's last hour and the post-build runs. So the extra rules are not yet judged on either level of
+release 1.6, and no run has yet judged the top's extra rules on a current layout.
 
 Not checked, or left open
 -------------------------
 
 * The top's clock network and ``acq_input`` budgets above.
+* The kit's extra DRC rules on both levels of release 1.6: the maximal deck had not ended (above).
 * A 300-byte global-route congestion report (one gcell with an overflow of 1 on ``smp_data`` and
   ``clk_branch_u_channel3_net``) was written during the top's flow into a file whose name is a control character,
   in the clone's root. Its cause was not found, and the routed top has no DRC marker.

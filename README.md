@@ -56,8 +56,9 @@ Open:
 * The views cannot carry the 5% derate, so the top's sign-off reads up to 0.27 ns more hold slack into the
   partitions than the flat check (read path by path). doc/integration.rst (Margin on partition arcs) gives the
   integrator 0.30 / 0.20 / 0.15 ns on hold and 0.20 / 0.15 / 0.10 ns on setup.
-* The kit's extra DRC rules are left out of the sign-off configurations for their run time. `make drc-extra`
-  runs them, on this release's GDS too (runs/r35_closing_build.rst). Density rules (no fill is drawn) and static IR drop from real supply
+* The kit's extra DRC rules are left out of the sign-off configurations for their run time. On this release's
+  GDS `make drc-extra` had not ended on either level after 3 h (no marker in the decks that had ended,
+  runs/r35_closing_build.rst). Density rules (no fill is drawn) and static IR drop from real supply
   pads are judged by no run.
 * Sign-off's power treats the SRAM enables as independent, where the RTL ties `A_MEN` to `A_REN` and `B_MEN`
   to `B_WEN`. A power plan should take the larger figure of doc/integration.rst (Power).
