@@ -72,9 +72,31 @@ foreach iterm $sinks {
 }
 
 # spine tap
+# Registers that the placer left in the corridor beside the spine stay off the tap. The
+# tree builder spans its H-tree over every sink: in release 1.6, 71 readout and command
+# registers up to 325 um east and 187 um west of the spine widened it from 420 to 780 um,
+# which added a buffer level and 77 dummy loads. They get leaves of their own after the tree.
+set spine_west [expr {[$die xMin]}]
+set spine_east [expr {[$die xMax]}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[$box xMax] < $centre_x} {
+    set spine_west [expr {max($spine_west, [$box xMax])}]
+  } else {
+    set spine_east [expr {min($spine_east, [$box xMin])}]
+  }
+}
 set spine_net [clock_buffer clk_spine_tap $centre_x [expr {$centre_y + [um 20]}] $root_net]
+set ::corridor_registers {}
 foreach iterm $sinks {
-  if {[[[$iterm getInst] getMaster] isBlock]} continue
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[$box xMax] <= $spine_west || [$box xMin] >= $spine_east} {
+    lappend ::corridor_registers [$inst getName]
+    continue
+  }
   $iterm connect $spine_net
 }
 lappend trunk_nets $clock_net
@@ -94,5 +116,5 @@ foreach net $trunk_nets {
 # CTS_ARGS replaces the platform's cluster and distance settings, which are repeated.
 set ::env(CTS_ARGS) [list -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) -clk_nets [$spine_net getName]]
-puts [format "clock trunk: %d stages over %.0f um, spine tap with %d sinks" \
-  [expr {$stages + 1}] [expr {double($length) / $dbu}] [llength [$spine_net getITerms]]]
+puts [format "clock trunk: %d stages over %.0f um, spine tap with %d sinks, %d corridor registers left off" \
+  [expr {$stages + 1}] [expr {double($length) / $dbu}] [llength [$spine_net getITerms]] [llength $::corridor_registers]]

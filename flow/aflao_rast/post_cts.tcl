@@ -7,6 +7,139 @@
 # both be zero. The leaves are sized before the spine is tuned, since that changes the
 # spine's arrival.
 source $::env(FLOW_DIR)/common/clock_fanout.tcl
+
+# corridor registers
+# The registers kept off the spine tap (flow/aflao_rast/clock_trunk.tcl) are taken in
+# groups of up to eight, in order of distance from the spine. Each group gets a leaf buffer
+# at its centre, driven by the nearest tree buffer that drives leaves alone, so that it
+# sees as many stages as the spine's registers. A parent at the fanout limit gives up one
+# of the builder's dummy loads for it.
+proc clock_leaf {inst} {
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    return 0
+  }
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+    return 0
+  }
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} continue
+    if {[string match clkload* [[$iterm getInst] getName]]} continue
+    if {![clock_register_pin $iterm]} {
+      return 0
+    }
+    incr registers
+  }
+  return [expr {$registers > 0}]
+}
+
+set block [ord::get_db_block]
+set parents {}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+  set leaves 0
+  set others 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} continue
+    set load [$iterm getInst]
+    if {[string match clkload* [$load getName]]} continue
+    if {[clock_leaf $load]} {
+      incr leaves
+    } else {
+      incr others
+    }
+  }
+  if {$leaves > 0 && $others == 0} {
+    lappend parents $inst
+  }
+}
+if {[llength $::corridor_registers] > 0 && [llength $parents] == 0} {
+  error "corridor registers: the tree has no buffer that drives leaves alone"
+}
+
+set leaf_master [[ord::get_db] findMaster $::env(CTS_LEAF_BUFFER)]
+set die [$block getDieArea]
+set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
+set corridor_leaves 0
+foreach side {west east} {
+  set members {}
+  foreach name $::corridor_registers {
+    set inst [$block findInst $name]
+    lassign [$inst getLocation] x y
+    if {($x < $centre_x) == ($side eq "west")} {
+      lappend members [list [expr {abs($x - $centre_x)}] $x $y $inst]
+    }
+  }
+  if {[llength $members] == 0} continue
+  set members [lsort -integer -index 0 $members]
+  set group_count [expr {([llength $members] + 7) / 8}]
+  set group_size [expr {([llength $members] + $group_count - 1) / $group_count}]
+  for {set group 0} {$group < $group_count} {incr group} {
+    set chunk [lrange $members [expr {$group * $group_size}] [expr {$group * $group_size + $group_size - 1}]]
+    set x 0
+    set y 0
+    foreach member $chunk {
+      incr x [lindex $member 1]
+      incr y [lindex $member 2]
+    }
+    set x [expr {$x / [llength $chunk]}]
+    set y [expr {$y / [llength $chunk]}]
+
+    set best ""
+    foreach parent $parents {
+      set net [[$parent findITerm X] getNet]
+      set loads 0
+      set dummy ""
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} continue
+        incr loads
+        if {[string match clkload* [[$iterm getInst] getName]]} {
+          set dummy [$iterm getInst]
+        }
+      }
+      if {$loads >= 8 && $dummy eq ""} continue
+      lassign [$parent getLocation] parent_x parent_y
+      set distance [expr {abs($parent_x - $x) + abs($parent_y - $y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $parent [expr {$loads >= 8 ? $dummy : ""}]]
+      }
+    }
+    if {$best eq ""} {
+      error "corridor registers: no leaf parent has a load to spare"
+    }
+    lassign $best distance parent dummy
+    if {$dummy ne ""} {
+      odb::dbInst_destroy $dummy
+    }
+
+    set name "clkbuf_corridor_${side}_$group"
+    set buffer [odb::dbInst_create $block $leaf_master $name]
+    set branch [odb::dbNet_create $block "${name}_net"]
+    $branch setSigType CLOCK
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect [[$parent findITerm X] getNet]
+    [$buffer findITerm X] connect $branch
+    foreach member $chunk {
+      set inst [lindex $member 3]
+      foreach iterm [$inst getITerms] {
+        if {[clock_register_pin $iterm]} {
+          $iterm connect $branch
+        }
+      }
+    }
+    puts [format "corridor registers: %d on %s, driven by %s %.0f um away" [llength $chunk] $name \
+      [$parent getName] [expr {double($distance) / [$block getDbUnitsPerMicron]}]]
+    incr corridor_leaves
+  }
+}
+global_connect
+
+# registers on branching buffers
+isolate_register_sinks 8
 size_clock_leaves
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]

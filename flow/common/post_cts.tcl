@@ -3,7 +3,8 @@
 source $::env(FLOW_DIR)/common/clock_fanout.tcl
 split_clock_fanout 8
 # A level that sets CLOCK_BALANCE_TOLERANCE (ns) has its gated branches balanced
-# (flow/common/clock_fanout.tcl); the top's tree, with no clock gate, is left as built.
+# (flow/common/clock_fanout.tcl). The top, with no clock gate, isolates its registers
+# ahead of the spine's latency tuning (flow/aflao_rast/post_cts.tcl).
 if {[info exists ::env(CLOCK_BALANCE_TOLERANCE)]} {
   isolate_register_sinks 8
 }
