@@ -181,7 +181,7 @@ signoff: views signoff-rast_channel signoff-aflao_rast strict-antenna-rast_chann
 	$(MAKE) --no-print-directory mode-proofs
 	scripts/four_state.sh
 	$(MAKE) --no-print-directory netlist-bench
-	$(MAKE) --no-print-directory power-breakdown power-corners
+	$(MAKE) --no-print-directory power-breakdown power-corners unit-power
 
 # the kit's antenna deck without credit for diodes joined only through a higher metal, on
 # the hand-off GDS of each level (the top's with the partitions merged)

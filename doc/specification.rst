@@ -1090,7 +1090,8 @@ Power is judged on the sustained workload (the testbench's ``workload`` run, 20,
 46.6 mW for ``rast_channel`` and 208.8 mW for the whole design, in which each partition copy counts at the
 partition's own figure. Both are release 1.2's energy per cycle (0.420 and 1.880 nJ) at 111.1 MHz. The budgets
 below share those limits out by unit. Each is release 1.5's budget at 10 ns scaled by 46.6 / 42.0 (the same
-energy per cycle), to 0.01 mW, with the margin taking the rest. Registers are counted with their clock pins, and the
+energy per cycle), to 0.01 mW, with the margin taking the rest. ``acq_input`` is the exception, since its earlier
+budget did not hold the repeaters that the breakdown counts in it (below). Registers are counted with their clock pins, and the
 clock network is the tree's buffers and gates.
 
 .. list-table:: Power budget of ``rast_channel`` on the workload, typical corner
@@ -1135,13 +1136,13 @@ clock network is the tree's buffers and gates.
    * - ``readout_engine``
      - 6.99
    * - ``acq_input``
-     - 2.44
+     - 2.72
    * - ``command_decoder``
      - 1.66
    * - ``mbist_controller``, ``test_control``, repeaters and port buffers
      - 2.55
    * - margin
-     - 1.55
+     - 1.27
    * - total, the specification's limit
      - 208.8
 
@@ -1151,6 +1152,15 @@ built, every clock buffer that drives register clock pins alone takes ``sg13g2_b
 builder gives every stage ``sg13g2_buf_16`` while a leaf drives at most eight registers close by. The bank
 pipeline registers stay ungated (see above), and so do the window's start queues and the arbiter queues,
 which take a shifted copy every cycle.
+
+Each acquisition net carries a port buffer and the repeaters of the tree stage's long-wire repair. The power
+breakdown puts a cell in the unit named by the first level of its instance name, so repeaters between a port
+buffer and its first-stage register count in ``acq_input`` and those between the pin and the port buffer count
+in the repeaters row. Where the placer leaves each port buffer therefore decides how the repeaters' power is
+shared between the two rows. On the 140 nets the repeaters and port buffers drew 2.139 mW in releases 1.4 and
+1.5, of which ``acq_input`` held 0.642 and 0.781 mW. Its budget is release 1.5's figure of 2.454 mW (registers
+with their clock pins 1.665, repeaters 0.781, hold delay cells 0.008) scaled by 46.6 / 42.0, that is 2.72 mW,
+and the margin gives up the 0.28 mW. ``make unit-power`` splits the unit by category on a sign-off run.
 
 The SRAM figure comes from the macro's liberty, whose clock pin energy depends on ``when`` conditions over the
 enable pins. ``A_MEN`` and ``A_REN`` are one net, as are ``B_MEN`` and ``B_WEN``, while the power analysis

@@ -72,3 +72,28 @@ power-corners: $(POWER_OUT)/rast_channel/sram.tsv
 	  grep -q '^tied_enable ' $(POWER_OUT)/tied_$${corner%%:*}.log || { tail -5 $(POWER_OUT)/tied_$${corner%%:*}.log; exit 1; }; \
 	  sed "s/^tied_enable /tied_enable corner=$${corner%%:*} /" $(POWER_OUT)/tied_$${corner%%:*}.log | tee -a $(POWER_OUT)/rast_channel_corners.txt; \
 	done
+
+# acq_input by category (registers, clock pins, corridor repeaters, port buffers)
+.PHONY: unit-power
+unit-power: $(POWER_OUT)/aflao_rast.rst
+	UNIT_RUN=$(POWER_SIGNOFF)/aflao_rast UNIT_NAME=u_acq_input UNIT_BREAKDOWN=$(POWER_OUT)/aflao_rast.rst \
+	  openroad -no_init -no_splash -threads 4 -exit scripts/unit_power.tcl >$(POWER_OUT)/unit_acq_input.txt 2>&1 || \
+	  { tail -5 $(POWER_OUT)/unit_acq_input.txt; exit 1; }
+	grep '^unit_power' $(POWER_OUT)/unit_acq_input.txt
+
+# The report's unit total is cut to its registers column, so the categories no longer add up.
+UNIT_BAD_CASE = tests/cases/unit_power_registers_only
+
+.PHONY: unit-power-bad-input
+unit-power-bad-input: $(POWER_OUT)/aflao_rast.rst
+	mkdir -p $(POWER_OUT)/unit_bad
+	python3 $(UNIT_BAD_CASE)/registers_only.py $(POWER_OUT)/aflao_rast.rst $(POWER_OUT)/unit_bad/aflao_rast.rst u_acq_input
+	@if UNIT_RUN=$(POWER_SIGNOFF)/aflao_rast UNIT_NAME=u_acq_input UNIT_BREAKDOWN=$(POWER_OUT)/unit_bad/aflao_rast.rst \
+	    openroad -no_init -no_splash -threads 4 -exit scripts/unit_power.tcl >$(POWER_OUT)/unit_bad.log 2>&1; then \
+	  echo "bad input unit_power_registers_only: FAIL, the script passed"; exit 1; \
+	elif reason=$$(grep -m1 'unit_power: FAIL the categories' $(POWER_OUT)/unit_bad.log); then \
+	  echo "bad input unit_power_registers_only: failed as expected: $$reason"; \
+	else \
+	  echo "bad input unit_power_registers_only: FAIL, the script failed for another reason, see $(POWER_OUT)/unit_bad.log"; \
+	  exit 1; \
+	fi
