@@ -42,6 +42,8 @@ scan_summary = -e 's/^scan_report level=(\S+) chains=(\S+) scan_flops=(\S+) long
   -e 's/^  (chain .*)/\1/p'
 shift_summary = -e 's/^scan_shift: (.*)/\1/p' -e 's/^SHIFT chain .* FAIL.*/&/p' -e 's/^SHIFT RESULT (.*)/\1/p'
 
+hold_class_summary = -e 's/^hold_cells_by_class level=\S+ .*ratio=(\S+) unclassed=(\S+)/\1, unclassed \2/p' -e 's/^hold_cells_by_class: (FAIL.*)/\1/p'
+hold_class_command = HOLD_CLASS_OUT=$(CHECKS_OUT)/hold_cells_by_class scripts/hold_cells_by_class.sh $(CHECKS_PARTITION_DB)
 hold_command = HOLD_REPORTS=$(CHECKS_OUT)/hold_buffers HOLD_PARTITION_DB=$(CHECKS_PARTITION_DB) \
   HOLD_TOP_DB=$(CHECKS_TOP_DB) scripts/hold_buffers.sh
 scan_command = SCAN_REPORTS=$(CHECKS_OUT)/scan_report SCAN_PARTITION_DB=$(CHECKS_PARTITION_DB) \
@@ -79,6 +81,7 @@ checks:
 	$(call check_step,view_clock.typ,$(call view_command,typ,$(CHECKS_VIEW_DIR),typ_1p20V_25C),$(view_summary)) \
 	$(call check_step,view_clock.fast,$(call view_command,fast,$(CHECKS_VIEW_DIR),fast_1p32V_m40C),$(view_summary)) \
 	$(call check_step,hold_buffers,$(hold_command),$(hold_summary)) \
+	$(call check_step,hold_cells_by_class,$(hold_class_command),$(hold_class_summary)) \
 	$(call check_step,scan_report,$(scan_command),$(scan_summary)) \
 	$(call check_step,scan_shift.rast_channel,$(call shift_command,rast_channel,$(CHECKS_PARTITION_NETLIST)),$(shift_summary)) \
 	$(call check_step,scan_shift.aflao_rast,$(call shift_command,aflao_rast,$(CHECKS_TOP_NETLIST) $(CHECKS_PARTITION_NETLIST)),$(shift_summary)) \
@@ -107,6 +110,7 @@ tight_reason = 'result=FAIL reason=(.*,)?setup(,|$$)'
 unlinked_reason = 'result=FAIL reason=(.*,)?unlinked_instances=[0-9]+(,|$$)'
 latency_reason = 'result=FAIL reason=(.*,)?latency,(.*,)?skew(,|$$)'
 heavy_reason = '^hold_buffers level=rast_channel .*result=FAIL'
+unclassed_reason = '^hold_cells_by_class: FAIL \(1 hold cells without a class'
 cut_report_reason = '^  chain 1 broken: '
 cut_shift_reason = '^SHIFT chain 1 length 3 FAIL'
 view_reason = 'result=FAIL reason=(.*,)?view_min,view_max(,|$$)'
@@ -133,6 +137,8 @@ checks-bad-input:
 	  $(call view_command,slow,$(CHECKS_BAD_OUT),slow_1p08V_125C),$(view_reason)) \
 	$(call expect_failure,hold_buffers_heavy,HOLD_DB=$(cases)/hold_buffers_heavy/rast_channel.v \
 	  HOLD_REPORTS=$(CHECKS_BAD_OUT)/hold_buffers_heavy openroad -no_init -no_splash -threads 4 -exit scripts/hold_buffers.tcl,$(heavy_reason)) \
+	$(call expect_failure,hold_cells_by_class_unclassed,HOLD_CLASS_DB=$(cases)/hold_cells_by_class_unclassed/rast_channel.v \
+	  HOLD_CLASS_OUT=$(CHECKS_BAD_OUT)/hold_cells_by_class_unclassed scripts/hold_cells_by_class.sh,$(unclassed_reason)) \
 	$(call expect_failure,scan_chain_cut.report,SCAN_DB=$(cases)/scan_chain_cut/rast_channel.v \
 	  SCAN_REPORTS=$(CHECKS_BAD_OUT)/scan_chain_cut openroad -no_init -no_splash -threads 4 -exit scripts/scan_report.tcl,$(cut_report_reason)) \
 	$(call expect_failure,scan_chain_cut.shift,SCAN_SHIFT_BUILD=$(CHECKS_BAD_OUT)/scan_shift \

@@ -7,9 +7,11 @@ export CTS_CLUSTER_SIZE = 8
 # buffers on the placements of releases 1.5 and 1.6, and as many as 200 um on release 1.4's
 # (runs/r34_grade_rebuild.rst).
 export CTS_BUF_DISTANCE = 250
-# -repair_clock_nets is left out: it put a buf_16 on the clk port's 1.49 mm net ahead of the
-# root buffer, one more level on every sink (release 1.4 signed off with 1.46 mm there).
-export CTS_ARGS = -sink_clustering_enable -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+# -repair_clock_nets puts a buf_16 on the clk port's 1.49 mm net, which both tree roots then
+# share. Left out in release 1.6, the tree stage's placement estimate of that net put
+# clkbuf_0_clk (macros and clock gates) 0.28 ns behind the register tree at the fast corner,
+# and its hold repair added about 440 delay cells for a skew that extraction does not show.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
   -distance_between_buffers $(CTS_BUF_DISTANCE)
 # The tree builder takes buf_16 for every stage, and on the workload the 1,024 clock
 # buffers drew 15.7 mW of the partition's 48.2 mW, two thirds of it in the leaves. A leaf
