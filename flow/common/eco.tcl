@@ -41,7 +41,9 @@ remove_fillers
 if {[info exists ::env(ECO_FRESH_GLOBAL_ROUTE)] && $::env(ECO_FRESH_GLOBAL_ROUTE)} {
   global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_start.rpt
 }
-global_route -start_incremental
+# An incremental route that ends congested writes its report under the name given at its
+# start. Given none, it wrote into the working folder under a control-character name.
+global_route -start_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # clock fanout
 source $::env(FLOW_DIR)/common/clock_fanout.tcl

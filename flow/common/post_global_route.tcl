@@ -3,13 +3,13 @@
 # are moved next to their sinks as after the tree, and the nets that they leave are
 # repaired again.
 source $::env(FLOW_DIR)/common/delay_cells.tcl
-global_route -start_incremental
+global_route -start_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_delay_cells.rpt
 move_delay_cells_to_sinks [delay_cell_names] $::env(DELAY_CELL_REACH)
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_delay_cells.rpt
 
 estimate_parasitics -global_routing
-global_route -start_incremental
+global_route -start_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_delay_cells_repair.rpt
 repair_design_helper
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_delay_cells_repair.rpt
