@@ -214,11 +214,12 @@ The partition's budgets assume the mean arrival at its own sinks. Measured from 
 Margin on partition arcs
 ------------------------
 
-The top's sign-off times each ``rast_channel`` copy by its Liberty view. The views are written without the 5%
-on-chip-variation derates, and the timer leaves a view's setup and hold arcs as written, so on paths into a
-partition its own clock tree and its data path from the pin to the register are timed underated. The views'
-clock-to-output arcs are cell delays and take the top's derates. A timing run that reads the partition views
-must add the margins below to every setup and hold check on an arc through a partition pin.
+The top's sign-off times each ``rast_channel`` copy by its Liberty view. The views are written without the
+5% on-chip-variation derates, and their setup and hold arcs are single values, so the timer uses them
+whatever the slews at the partition pins. On paths into a partition its own clock tree and its data path
+from the pin to the register are timed underated. The views' clock-to-output arcs are cell delays and take
+the top's derates. A timing run that reads the partition views must add the margins below to every setup
+and hold check on an arc through a partition pin.
 
 .. list-table:: Margin on partition arcs
    :header-rows: 1
@@ -227,36 +228,40 @@ must add the margins below to every setup and hold check on an arc through a par
      - Setup
      - Hold
    * - slow
-     - 0.20 ns
+     - 0.40 ns
      - 0.30 ns
    * - typical
-     - 0.15 ns
+     - 0.25 ns
      - 0.20 ns
    * - fast
-     - 0.10 ns
+     - 0.15 ns
      - 0.15 ns
 
-The margins come from the release 1.6 closing build at 9b55547 (runs/r35_closing_build.rst). The hold
-margins were read path by path (scripts/boundary_paths.sh): for each group of partition inputs, the worst hold
-path of the top's sign-off session on the views against the same group's worst in the flat check, in ``func``
-and ``shift``, with the difference split into the partition's clock tree, its data path from the pin to the
-register, the top's side and the rest. Flat minus sign-off reached -0.266 / -0.157 / -0.096 ns (slow / typical /
-fast), on ``mbist_a_op`` and ``mbist_a_addr`` into the partitions, the same in ``func`` and ``shift``. Of that,
-the derate on the partition's clock tree takes about 0.08 / 0.05 / 0.04 ns and the derate on its data path
-0.09 to 0.13 ns at the slow corner, and the top's side and the view's own hold arc make the rest, with either
-sign. Out of the partitions the difference is at most 0.037 / 0.032 / 0.034 ns on setup and 0.037 / 0.032 /
-0.028 ns on hold (``make boundary-compare``). Each margin covers the largest difference at its corner and, on
-setup into the partitions, the estimate of the two derates (about 0.19 / 0.12 / 0.08 ns), rounded up to
-0.05 ns. Release 1.5's margins, 0.20 / 0.15 / 0.15 ns on hold, were derived from the worst path of each
-direction only, which missed groups that are less critical but more optimistic in the views.
+The margins come from the release 1.6 closing build at 9b55547, read path by path with
+scripts/boundary_paths.sh: for each group of partition pins, the worst path of the top's sign-off session
+on the views against the same group's worst in the flat check, in ``func`` and, for hold, ``shift``. Into
+the partitions the difference is split into the derate on the partition's clock tree, the derate on its
+data path from the pin to the register, the top's side and the rest. Flat minus sign-off reached -0.374 /
+-0.218 / -0.131 ns on setup (``rd_credit``) and -0.266 / -0.157 / -0.096 ns on hold (``mbist_a_op`` and
+``mbist_a_addr``). The two derates take 0.17 to 0.21 ns at the slow corner. The rest comes from the context
+in which the views are written: each arc counts the partition's clk port net and the ``sg13g2_buf_4``
+driving cell that the constraints put on the data inputs, and the slews at the first cells inside, which
+are slower in the top than in that context. It reaches 0.21 ns on setup and is under 0.03 ns on hold for
+the two worst groups. Out of the partitions the difference is at most 0.037 / 0.032 / 0.034 ns on setup and
+0.037 / 0.032 / 0.028 ns on hold. Each margin covers the largest difference at its corner, rounded up to
+0.05 ns. The fast hold margin stays at release 1.5's 0.15 ns, above the 0.10 ns that the rounding gives.
+Release 1.6 was handed off with setup margins of 0.20 / 0.15 / 0.10 ns, derived from an estimate of the two
+derates, which the readout and acquisition inputs exceed.
 
-The views cannot carry the derate themselves, because ``write_timing_model`` has no option to keep it and a
-written check arc does not keep its clock and data parts apart. The top's sign-off therefore stays up to 0.27 ns
-from the flat check on partition arcs, more than 50 ps, and the margin stands in for it. Two checks are not in
-the views at all and are timed by the flat check only. The release of ``rst_n`` from the top's synchronizer
-(``u_test_control/u_reset_sync/stage2``) into each partition's reset synchronizer (``u_reset_sync/stage1``) has
-no hold arc in the view, and the flat check gives it +1.729 / +0.998 / +0.598 ns of removal slack. In ``shift``
-the 20 ns bound on ``rst_n`` ignores clock latency, which the view's arc cannot leave out.
+The views cannot carry the derate themselves, because ``write_timing_model`` writes the same arcs with and
+without it, and a written check arc does not keep its clock and data parts apart. The top's sign-off
+therefore stays up to 0.37 ns from the flat check on partition arcs, more than 50 ps, and the margin stands
+in for it. Two checks are not in the views at all and are timed by the flat check only. The release of
+``rst_n`` from the top's synchronizer (``u_test_control/u_reset_sync/stage2``) into each partition's reset
+synchronizer (``u_reset_sync/stage1``) has no hold arc in the view, and the flat check gives it +1.729 /
++0.998 / +0.598 ns of removal slack. In ``shift`` the 20 ns bound on ``rst_n`` ignores clock latency, which
+the view's arc cannot leave out. The view's recovery arc on ``rst_n`` is 1.3 to 3.5 ns more pessimistic
+than the flat check.
 
 
 Reset and mode sequencing

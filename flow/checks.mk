@@ -196,3 +196,24 @@ liberty-compare-bad-input:
 	else \
 	  echo "bad input liberty_compare_pin_removed: FAIL, the check failed for another reason, see $$log"; exit 1; \
 	fi
+
+# each path through the partition pins in func, the top's sign-off against the flat check, split into
+# its parts (runs/r39_boundary_setup.rst): hold and setup into the partitions, setup out of them
+.PHONY: boundary-paths
+boundary-paths:
+	BOUNDARY_PATHS_MODE=func BOUNDARY_PATHS_CHECK=hold scripts/boundary_paths.sh slow typ fast
+	BOUNDARY_PATHS_MODE=func BOUNDARY_PATHS_CHECK=setup scripts/boundary_paths.sh slow typ fast
+	BOUNDARY_PATHS_MODE=func BOUNDARY_PATHS_CHECK=setup BOUNDARY_PATHS_DIRECTION=out_of scripts/boundary_paths.sh slow typ fast
+
+# A data check on a partition pin puts a line into its setup path that the reading does not take apart.
+.PHONY: boundary-paths-bad-input
+boundary-paths-bad-input:
+	@if BOUNDARY_PATHS_CHECK=setup BOUNDARY_PATHS_MODE=func BOUNDARY_PATHS_CONSTRAINTS=$(cases)/boundary_paths_data_check \
+	    BOUNDARY_PATHS_OUT=build/boundary_paths_bad scripts/boundary_paths.sh slow >build/boundary_paths_bad.log 2>&1; then \
+	  echo "bad input boundary_paths_data_check: FAIL, the reading passed"; exit 1; \
+	elif reason=$$(grep -m1 'reason=unread_path' build/boundary_paths_bad.log); then \
+	  echo "bad input boundary_paths_data_check: failed as expected: $$reason"; \
+	else \
+	  echo "bad input boundary_paths_data_check: FAIL, the reading failed for another reason, see build/boundary_paths_bad.log"; \
+	  exit 1; \
+	fi

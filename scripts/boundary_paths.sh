@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# usage: [BOUNDARY_PATHS_BUILD=DIR] [BOUNDARY_PATHS_MODE=shift] scripts/boundary_paths.sh [CORNER...]
+# usage: [BOUNDARY_PATHS_BUILD=DIR] [BOUNDARY_PATHS_MODE=shift] [BOUNDARY_PATHS_CHECK=hold|setup]
+#   [BOUNDARY_PATHS_DIRECTION=into|out_of] scripts/boundary_paths.sh [CORNER...]
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -7,15 +8,26 @@ cd "$root"
 
 export BOUNDARY_PATHS_BUILD=${BOUNDARY_PATHS_BUILD:-$root/build}
 export BOUNDARY_PATHS_MODE=${BOUNDARY_PATHS_MODE:-shift}
-export BOUNDARY_PATHS_OUT=${BOUNDARY_PATHS_OUT:-$BOUNDARY_PATHS_BUILD/boundary_paths}
+export BOUNDARY_PATHS_CHECK=${BOUNDARY_PATHS_CHECK:-hold}
+folder=boundary_paths
+if [ "$BOUNDARY_PATHS_CHECK" = setup ]; then
+  folder=boundary_paths_setup
+fi
+export BOUNDARY_PATHS_OUT=${BOUNDARY_PATHS_OUT:-$BOUNDARY_PATHS_BUILD/$folder}
 corners=${*:-slow fast}
 mode=$BOUNDARY_PATHS_MODE
+check=$BOUNDARY_PATHS_CHECK
+export BOUNDARY_PATHS_DIRECTION=${BOUNDARY_PATHS_DIRECTION:-into}
+suffix=
+if [ "$BOUNDARY_PATHS_DIRECTION" = out_of ]; then
+  suffix=.out_of
+fi
 
 declare -A extraction=([slow]=slow_1p08V_125C [typ]=typ_1p20V_25C [fast]=fast_1p32V_m40C)
 
 status=0
 for corner in $corners; do
-  out=$BOUNDARY_PATHS_OUT/$mode.$corner
+  out=$BOUNDARY_PATHS_OUT/$mode.$corner$suffix
   mkdir -p "$out"
 
   # sign-off first, since the flat session reads sign-off's pins
@@ -24,7 +36,7 @@ for corner in $corners; do
       sta -no_init -no_splash -threads "${BOUNDARY_PATHS_THREADS:-4}" -exit scripts/boundary_paths.tcl \
       >"$out/$side.log" 2>&1
     line=$(grep '^boundary_paths ' "$out/$side.log" | tail -1)
-    echo "${line:-boundary_paths side=$side mode=$mode corner=$corner result=FAIL reason=no_summary}"
+    echo "${line:-boundary_paths side=$side mode=$mode corner=$corner check=$check direction=$BOUNDARY_PATHS_DIRECTION result=FAIL reason=no_summary}"
     if [[ $line != *result=PASS* ]]; then
       status=1
       continue 2

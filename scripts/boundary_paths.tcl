@@ -9,6 +9,8 @@ proc setting {name default} {
 
 set side [setting BOUNDARY_PATHS_SIDE signoff]
 set mode [setting BOUNDARY_PATHS_MODE shift]
+set check [setting BOUNDARY_PATHS_CHECK hold]
+set groups_direction [setting BOUNDARY_PATHS_DIRECTION into]
 set corner [setting BOUNDARY_PATHS_CORNER slow]
 set build [setting BOUNDARY_PATHS_BUILD $root/build]
 set top_netlist [setting BOUNDARY_PATHS_TOP_NETLIST $build/signoff/aflao_rast/layout/final.v]
@@ -17,14 +19,25 @@ set top_parasitics [setting BOUNDARY_PATHS_TOP_PARASITICS $build/signoff/aflao_r
 set partition_parasitics [setting BOUNDARY_PATHS_PARTITION_PARASITICS $build/signoff/rast_channel/parasitics]
 set views [setting BOUNDARY_PATHS_VIEWS $build/rast_channel/results/ihp-sg13g2/rast_channel/eco2]
 set constraints [setting BOUNDARY_PATHS_CONSTRAINTS $root/constraints]
-set out [setting BOUNDARY_PATHS_OUT $build/boundary_paths]/$mode.$corner
-file mkdir $out
 
 proc stop {reason} {
-  global side mode corner
-  puts "boundary_paths side=$side mode=$mode corner=$corner result=FAIL reason=$reason"
+  global side mode corner check groups_direction
+  puts "boundary_paths side=$side mode=$mode corner=$corner check=$check direction=$groups_direction result=FAIL reason=$reason"
   exit 1
 }
+
+if {$check ni {hold setup}} {
+  stop unknown_check
+}
+set path_delay [dict get {hold min setup max} $check]
+if {$groups_direction ni {into out_of}} {
+  stop unknown_direction
+}
+set out [setting BOUNDARY_PATHS_OUT $build/[dict get {hold boundary_paths setup boundary_paths_setup} $check]]/$mode.$corner
+if {$groups_direction eq "out_of"} {
+  append out .out_of
+}
+file mkdir $out
 
 if {$side ni {signoff flat split}} {
   stop unknown_side
@@ -85,6 +98,10 @@ if {$side eq "split"} {
   }
   set columns {group signoff_pin flat_pin signoff flat difference clock_tree partition_data top other pin_choice
     other_arc other_crpr}
+
+  # The parts are written for hold. On setup a later arrival takes slack and a later capture
+  # clock gives it, so their signs turn.
+  set sign [dict get {hold 1 setup -1} $check]
   set table [open $out/split.tsv w]
   puts $table [join $columns \t]
   set text [open $out/split.txt w]
@@ -105,13 +122,14 @@ if {$side eq "split"} {
     if {[dict get $same capture] eq "" || [dict get $row capture] eq ""} {
       set parts [list "" "" "" "" "" ""]
     } else {
-      set clock_tree [expr {-(([dict get $same clock] - [dict get $same clock_pin]) -
-                              ([dict get $same clock_underated] - [dict get $same clock_pin_underated]))}]
-      set partition_data [expr {([dict get $same data] - [dict get $same pin]) -
-                                ([dict get $same data_underated] - [dict get $same pin_underated])}]
-      set top [expr {([dict get $same pin] - [dict get $row pin]) - ([dict get $same clock_pin] - [dict get $row clock_pin])}]
+      set clock_tree [expr {-$sign * (([dict get $same clock] - [dict get $same clock_pin]) -
+                                      ([dict get $same clock_underated] - [dict get $same clock_pin_underated]))}]
+      set partition_data [expr {$sign * (([dict get $same data] - [dict get $same pin]) -
+                                         ([dict get $same data_underated] - [dict get $same pin_underated]))}]
+      set top [expr {$sign * (([dict get $same pin] - [dict get $row pin]) -
+                              ([dict get $same clock_pin] - [dict get $row clock_pin]))}]
       set other [expr {$same_pin - $clock_tree - $partition_data - $top}]
-      set other_crpr [expr {-([dict get $same crpr] - [dict get $row crpr])}]
+      set other_crpr [expr {-$sign * ([dict get $same crpr] - [dict get $row crpr])}]
       set parts [list $clock_tree $partition_data $top $other $other_crpr [expr {$other - $other_crpr}]]
     }
     lassign $parts clock_tree partition_data top other other_crpr other_arc
@@ -123,7 +141,7 @@ if {$side eq "split"} {
   }
   close $table
   close $text
-  puts "boundary_paths side=split mode=$mode corner=$corner result=PASS"
+  puts "boundary_paths side=split mode=$mode corner=$corner check=$check direction=$groups_direction result=PASS"
   exit 0
 }
 
@@ -231,7 +249,7 @@ close $worst
 
 # pin groups
 set groups [dict create]
-foreach pin $inputs {
+foreach pin [expr {$groups_direction eq "into" ? $inputs : $outputs}] {
   set name [get_full_name $pin]
   set group [regsub {\[\d+\]$} [lindex [split $name /] end] {}]
   if {$group in {clk VDD VSS}} continue
@@ -246,19 +264,23 @@ proc read_path {report} {
   set launch {}
   set capture {}
   set side launch
-  set path [dict create hold 0.0 crpr 0.0 uncertainty 0.0 startpoint ""]
+  set path [dict create check_time 0.0 crpr 0.0 uncertainty 0.0 startpoint "" arrival "" required ""]
   foreach line [split $report \n] {
-    if {[regexp {data arrival time} $line]} {
+    if {[regexp {^\s*(-?[\d.]+)\s+data arrival time} $line -> arrival]} {
+      dict set path arrival $arrival
       set side capture
       continue
     }
-    if {[regexp {data required time} $line]} break
+    if {[regexp {^\s*(-?[\d.]+)\s+data required time} $line -> required]} {
+      dict set path required $required
+      break
+    }
     if {[regexp {^\s*(-?[\d.]+)\s+(-?[\d.]+)\s+([\^v])\s+(\S+)\s+\(} $line -> delay time edge pin]} {
       lappend $side [list $time $edge $pin]
-    } elseif {[regexp {^\s*(-?[\d.]+)\s+-?[\d.]+\s+(library hold time|library removal time|clock reconvergence pessimism|clock uncertainty)} \
+    } elseif {[regexp {^\s*(-?[\d.]+)\s+-?[\d.]+\s+(library (?:hold|removal|setup|recovery) time|output external delay|clock reconvergence pessimism|clock uncertainty)} \
                  $line -> value what]} {
-      dict set path [dict get {{library hold time} hold {library removal time} hold
-        {clock reconvergence pessimism} crpr {clock uncertainty} uncertainty} $what] $value
+      set keys {{clock reconvergence pessimism} crpr {clock uncertainty} uncertainty}
+      dict set path [expr {[dict exists $keys $what] ? [dict get $keys $what] : "check_time"}] $value
     }
   }
   regexp {Startpoint: (\S+)} $report -> startpoint
@@ -268,12 +290,34 @@ proc read_path {report} {
   return $path
 }
 
+# The parts are taken from the points and lines read above, so a path whose arrival, required
+# time or slack is not made of exactly those (a line of a kind not read, or no path at all)
+# stops the session rather than leaving the difference in part d.
+proc path_read_whole {path slack} {
+  global check
+  set launch [dict get $path launch]
+  set capture [dict get $path capture]
+  foreach value [list [dict get $path arrival] [dict get $path required] $slack] {
+    if {![string is double -strict $value]} {
+      return 0
+    }
+  }
+  if {![llength $launch] || ![llength $capture]} {
+    return 0
+  }
+  set arrival [dict get $path arrival]
+  set required [dict get $path required]
+  set sum [expr {[lindex $capture end 0] + [dict get $path uncertainty] + [dict get $path crpr] + [dict get $path check_time]}]
+  set expected [expr {$check eq "hold" ? $arrival - $required : $required - $arrival}]
+  return [expr {abs([lindex $launch end 0] - $arrival) < 2e-6 && abs($sum - $required) < 4e-6 && abs($expected - $slack) < 2e-6}]
+}
+
 # with_output_to_variable runs its body in its own frame, where these arguments are unknown.
 # The paths are sorted by slack, since report_checks lists the asynchronous group's path
 # (a reset removal) ahead of the clock's whatever their slacks.
 proc report_path {args} {
   sta::redirect_string_begin
-  catch {report_checks -path_delay min {*}$args -group_path_count 1 -sort_by_slack -format full_clock_expanded \
+  catch {report_checks -path_delay $::path_delay {*}$args -group_path_count 1 -sort_by_slack -format full_clock_expanded \
            -fields {input_pins} -digits 6} message
   set report [sta::redirect_string_end]
   return $report
@@ -302,6 +346,24 @@ proc partition_pin {leaf} {
   return $found
 }
 
+# where a path out of a partition leaves it: the view's pin on sign-off's side, and the port
+# of the last leaf pin inside in the flat check
+proc exit_pin {launch} {
+  global side partition_names
+  set found ""
+  foreach point $launch {
+    foreach name $partition_names {
+      if {[string match $name/* [lindex $point 2]]} {
+        set found [lindex $point 2]
+      }
+    }
+  }
+  if {$found eq "" || $side eq "signoff"} {
+    return $found
+  }
+  return [partition_pin $found]
+}
+
 proc endpoint_partition {path} {
   global partition_names
   set last [lindex [dict get $path launch] end 2]
@@ -315,20 +377,25 @@ proc endpoint_partition {path} {
 
 # One row per path. On sign-off's side the data path ends at the view's pin and the capture
 # clock at the view's clk pin, so pin and data are one point and so are clock_pin and clock.
-set fields {choice group pin_name slack startpoint endpoint capture launch_clock pin data clock_pin clock hold crpr
-  uncertainty pin_underated data_underated clock_pin_underated clock_underated}
+set fields [list choice group pin_name slack startpoint endpoint capture launch_clock pin data clock_pin clock $check crpr \
+  uncertainty pin_underated data_underated clock_pin_underated clock_underated]
 
 proc path_row {choice group through} {
-  global side
+  global side check groups_direction
   set report [report_path -through $through]
   set path [read_path $report]
   set launch [dict get $path launch]
   set capture [dict get $path capture]
   set row [dict create choice $choice group $group slack "" startpoint [dict get $path startpoint] \
-    endpoint [lindex $launch end 2] hold [dict get $path hold] crpr [dict get $path crpr] \
+    endpoint [lindex $launch end 2] $check [dict get $path check_time] crpr [dict get $path crpr] \
     uncertainty [dict get $path uncertainty]]
+  set slack ""
   regexp {(-?[\d.]+)\s+slack} $report -> slack
   dict set row slack $slack
+  if {![path_read_whole $path $slack]} {
+    puts "boundary_paths: $group, $choice: path not read whole\n$report"
+    stop unread_path
+  }
   foreach point $launch {
     if {[string match */CLK [lindex $point 2]] || [string match */GATE [lindex $point 2]]} {
       dict set row launch_clock [lindex $point 0]
@@ -336,6 +403,10 @@ proc path_row {choice group through} {
   }
   set partition [endpoint_partition $path]
   dict set row capture $partition
+  if {$partition eq "" && $groups_direction eq "out_of"} {
+    dict set row pin_name [exit_pin $launch]
+    return [list $row $report]
+  }
   if {$partition eq ""} {
     dict set row pin_name [lindex $launch end 2]
     return [list $row $report]
@@ -363,9 +434,9 @@ proc path_row {choice group through} {
 set rows {}
 set reports [open $out/$side.paths.rpt w]
 dict for {group pins} $groups {
-  set ends [find_timing_paths -path_delay min -through $pins -group_path_count 1 -sort_by_slack]
+  set ends [find_timing_paths -path_delay $path_delay -through $pins -group_path_count 1 -sort_by_slack]
   if {![llength $ends]} {
-    puts $reports "group $group: no hold path\n"
+    puts $reports "group $group: no $check path\n"
     continue
   }
   lassign [path_row worst $group $pins] row report
@@ -399,6 +470,12 @@ if {$side eq "flat"} {
       set report [report_path -through [get_pins [dict get $row pin_name]] $to [get_pins [dict get $row endpoint]]]
       puts $reports "group [dict get $row group], [dict get $row choice]\n$report"
       set path [read_path $report]
+      set slack ""
+      regexp {(-?[\d.]+)\s+slack} $report -> slack
+      if {![path_read_whole $path $slack]} {
+        puts "boundary_paths: [dict get $row group], [dict get $row choice] without the derates: path not read whole\n$report"
+        stop unread_path
+      }
       set launch [dict get $path launch]
       set capture [dict get $path capture]
       set partition [dict get $row capture]
@@ -424,4 +501,4 @@ foreach row $rows {
   puts $table [join [lmap field $fields {expr {[dict exists $row $field] ? [dict get $row $field] : ""}}] \t]
 }
 close $table
-puts "boundary_paths side=$side mode=$mode corner=$corner groups=[dict size $groups] paths=[llength $rows] result=PASS"
+puts "boundary_paths side=$side mode=$mode corner=$corner check=$check direction=$groups_direction groups=[dict size $groups] paths=[llength $rows] result=PASS"
