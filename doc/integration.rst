@@ -30,23 +30,23 @@ display memory controller to the mean insertion delay below, at each corner.
      - Earliest to latest sink
      - Mean at the top's own registers
    * - slow (1.08 V, 125 C)
-     - 3.606 ns
-     - 3.394 to 3.782 ns
-     - 3.591 ns
+     - 3.615 ns
+     - 3.515 to 3.786 ns
+     - 3.596 ns
    * - typical (1.20 V, 25 C)
-     - 2.356 ns
-     - 2.197 to 2.479 ns
-     - 2.320 ns
+     - 2.344 ns
+     - 2.277 to 2.457 ns
+     - 2.310 ns
    * - fast (1.32 V, -40 C)
-     - 1.665 ns
-     - 1.550 to 1.766 ns
-     - 1.633 ns
+     - 1.647 ns
+     - 1.601 to 1.737 ns
+     - 1.618 ns
 
 These are late arrivals with the 5% on-chip-variation derate, measured over all 20,925 sinks of the merged
 design by the flat timing check of ``make checks`` in ``func``, on sign-off's extraction of both levels in the
-closing build of release 1.6 at 9b55547 (runs/r35_closing_build.rst). The top's own registers sit 0.015 ns
-before the mean over all sinks at the slow corner, and each partition copy's mean lies within 0.032 ns of
-theirs at every corner.
+closing build of release 1.7 at 38ac571 (runs/r40_closing_build.rst). The top's own registers sit 0.019 ns
+before the mean over all sinks at the slow corner and spread over 0.135 ns, and each partition copy's mean lies
+within 0.042 ns of theirs at every corner.
 
 Port budgets
 ------------
@@ -251,15 +251,18 @@ the two worst groups. Out of the partitions the difference is at most 0.037 / 0.
 0.037 / 0.032 / 0.028 ns on hold. Each margin covers the largest difference at its corner, rounded up to
 0.05 ns. The fast hold margin stays at release 1.5's 0.15 ns, above the 0.10 ns that the rounding gives.
 Release 1.6 was handed off with setup margins of 0.20 / 0.15 / 0.10 ns, derived from an estimate of the two
-derates, which the readout and acquisition inputs exceed.
+derates, which the readout and acquisition inputs exceed. Read the same way on the release 1.7 closing build at
+38ac571 in ``func`` (``make boundary-paths``), flat minus sign-off reached -0.389 / -0.227 / -0.139 ns on setup
+(``rd_credit``) and -0.257 / -0.152 / -0.090 ns on hold into the partitions, and at most 0.049 ns on setup out of
+them, inside the margins.
 
 The views cannot carry the derate themselves, because ``write_timing_model`` writes the same arcs with and
 without it, and a written check arc does not keep its clock and data parts apart. The top's sign-off
-therefore stays up to 0.37 ns from the flat check on partition arcs, more than 50 ps, and the margin stands
+therefore stays up to 0.39 ns from the flat check on partition arcs, more than 50 ps, and the margin stands
 in for it. Two checks are not in the views at all and are timed by the flat check only. The release of
 ``rst_n`` from the top's synchronizer (``u_test_control/u_reset_sync/stage2``) into each partition's reset
-synchronizer (``u_reset_sync/stage1``) has no hold arc in the view, and the flat check gives it +1.729 /
-+0.998 / +0.598 ns of removal slack. In ``shift`` the 20 ns bound on ``rst_n`` ignores clock latency, which
+synchronizer (``u_reset_sync``) has no hold arc in the view, and the flat check of release 1.7 gives it +1.925 /
++1.119 / +0.674 ns of removal slack. In ``shift`` the 20 ns bound on ``rst_n`` ignores clock latency, which
 the view's arc cannot leave out. The view's recovery arc on ``rst_n`` is 1.3 to 3.5 ns more pessimistic
 than the flat check.
 

@@ -63,6 +63,14 @@ runs/signoff.csv, which holds those of the latest closing build.
      - runs/r35_closing_build.rst
      - the 9.0 ns grade (111.1 MHz): ``ro_ready``, ``cmd_valid`` and ``cmd_last`` one gate ahead of their
        registers, BIST inputs split half and half, partition tree at 250 um without its port repeater
+   * - 1.7
+     - 38ac571
+     - 38ac571
+     - see runs/r40
+     - runs/r40_closing_build.rst
+     - hand-off release at 9.0 ns: spine tree over the spine alone with the corridor registers on leaves of
+       their own, partition port repeater restored, ``acq_input`` budget derived again, setup margins on
+       partition arcs read path by path
 
 .. list-table:: Sign-off of each release
    :header-rows: 1
@@ -100,9 +108,13 @@ runs/signoff.csv, which holds those of the latest closing build.
      - ``rast_channel`` 29, ``aflao_rast`` 30
      - 30, 31
      - 44.368, 198.284 (goals 46.6, 208.8)
+   * - 1.7
+     - ``rast_channel`` 29, ``aflao_rast`` 30
+     - 30, 31
+     - 44.237, 196.987 (goals 46.6, 208.8)
 
-The power goals of 42.0 and 188.0 mW apply to releases 1.2 to 1.5, at 10 ns. Release 1.6 is the 9.0 ns grade,
-with goals of 46.6 and 208.8 mW, the same energy per cycle. Each figure is given by the run record of its
+The power goals of 42.0 and 188.0 mW apply to releases 1.2 to 1.5, at 10 ns. Releases 1.6 and 1.7 are at the
+9.0 ns grade, with goals of 46.6 and 208.8 mW, the same energy per cycle. Each figure is given by the run record of its
 release.
 
 
@@ -392,3 +404,25 @@ clock tree puts buffers every 250 um and leaves out the tree builder's long-wire
 power budgets are release 1.5's scaled by 46.6 / 42.0. The top's clock network and ``acq_input`` miss theirs,
 which is open. The hold margins on partition arcs are derived again from a path-by-path reading (0.30 / 0.20 /
 0.15 ns).
+
+
+Release 1.7
+-----------
+
+Release 1.7 is the hand-off release at the 9.0 ns grade, with the RTL, the limits, the lock and every target of
+release 1.6. It is signed off at 38ac571 by its closing build (runs/r40_closing_build.rst): ``SIGNOFF PASS`` on
+both levels and with ``--release``, both power goals met (44.237 of 46.6 mW, 196.987 of 208.8 mW), every
+project check passing. Only scripts, documents and records changed.
+
+The top's spine tree is built over the spine alone. Release 1.6's placement left 71 registers in the corridor
+beside the spine, which widened the tree builder's H-tree, added a buffer level and 77 dummy loads, and hung
+four registers one stage early. Those registers now get leaf buffers of their own after the tree, and the top's
+clock network drew 6.680 mW against 7.21 mW with 0.128 ns of skew, against 7.425 mW and 0.232 ns
+(runs/r36_top_clock_tree.rst). The partition's tree keeps the tree builder's repeater on the ``clk`` port's net,
+which release 1.6 had removed. Without it the tree stage's estimate set the two tree roots 0.28 ns apart, and
+hold cells took 7.21% of the cell area against 5.50% now (runs/r37_hold_cells.rst). ``acq_input``'s budget is
+release 1.5's figure scaled to 9.0 ns, 2.72 mW, taken from the design's margin, because its earlier budget did
+not hold the corridor repeaters that the power breakdown counts in it (runs/r38_acq_input_power.rst). The
+margins on partition arcs are read path by path for setup as well as hold, and the setup margins become 0.40 /
+0.25 / 0.15 ns (runs/r39_boundary_setup.rst). The ECO rounds' incremental global route names its congestion
+report, which release 1.6 wrote into the checkout's root.

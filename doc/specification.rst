@@ -827,6 +827,19 @@ near the die centre, and the farthest sink inside a partition is about 3.3 mm of
      - 5.1 ns
      - 0.6 ns
 
+The spine tree is built over the spine alone. Registers that placement leaves in the corridor between the
+partitions, east or west of the spine, are kept off the tree builder's input, because the builder spans one
+H-tree over all of its sinks. After the tree is built they are hung, in groups of up to eight, on leaf buffers of
+their own, each driven by the nearest buffer of the tree's last inner level, so that they see as many stages as
+the spine's registers. Registers that the builder hangs on an inner-level buffer get a leaf buffer of their own,
+as in the partition. The insertion delays and skews that result are given in the integration notes (Clock
+assumption).
+
+Inside the partition the ``clk`` port drives a 1.49 mm net to the roots of the register tree and of the macro
+and gated branches, and the tree builder puts one repeater on it, which both roots share. Without it, the tree
+stage's estimate of that net puts the two roots apart by about 0.28 ns at the fast corner, and hold repair then
+adds delay cells for a skew that the extracted layout does not have.
+
 Inside the partition the tree builder's tree is finished in three steps before timing repair: a buffer that
 drives more than eight loads has them split behind buffers of its own master (the leaf master where they are
 register clock pins), registers that hang on a buffer of an inner level get a leaf buffer of their own, and

@@ -684,3 +684,48 @@ before the clock tree. Area is standard-cell area without macros. A dash means t
      - clean
      - 270,346
      - r35_closing_build
+   * - top tree with corridor leaves, release 1.6's placement and partition
+     - ``aflao_rast``
+     - 4969707
+     - global route; top skew at the tree stage 0.093 / 0.049 ns (slow / fast), clock group 6.82 mW estimated
+     - +0.09
+     - -
+     - +0.15
+     - 0
+     - -
+     - -
+     - r36_top_clock_tree
+   * - partition tree with ``-repair_clock_nets`` at 250 um, release 1.6's placement
+     - ``rast_channel``
+     - 4969707
+     - global route; hold cells 1,783 (5.03%) against 2,195 (6.12%)
+     - +0.02
+     - -
+     - +0.09
+     - -
+     - -
+     - -
+     - r37_hold_cells
+   * - release 1.7 closing build (one run, 2 h 17 min)
+     - ``rast_channel``
+     - 38ac571
+     - sign-off at 9.0 ns, ``--release``; clock network 11.106 mW against 11.65 mW, hold cells 5.50%
+     - +0.151
+     - 0
+     - +0.088
+     - 0
+     - clean
+     - 583,511
+     - r40_closing_build
+   * - release 1.7 closing build (one run, 2 h 17 min)
+     - ``aflao_rast``
+     - 38ac571
+     - sign-off at 9.0 ns, ``--release``; flat setup +0.100 / +1.222 / +1.875 and hold +0.328 / +0.191 /
+       +0.095 ns; top clock network 6.680 mW against 7.21 mW, top skew 0.128 ns
+     - +0.122
+     - 0
+     - +0.150
+     - 0
+     - clean
+     - 269,079
+     - r40_closing_build
