@@ -71,20 +71,44 @@ Both changes are in the top's tree scripts and find their cells by query:
 Judged at the tree stage and global route on release 1.6's placement, with release 1.6's partition (top flow
 rerun from the tree stage, 8 threads):
 
-=====================================================  =================  =================
-tree stage, estimated wires                            release 1.6        fix
-=====================================================  =================  =================
-sinks after clustering, region width (units)           279, 41.4          238, 13.6
-clock buffers from the builder, path depth             418, 11 to 12      369, 10
-dummy loads                                            106                19
-corridor leaves (registers)                            none               10 (71)
-spine delay stages, offset slow / fast (ns)            2, -0.011 / -0.010 4, -0.002 / -0.035
-top skew slow / fast (ns)                              0.234 / 0.119      0.093 / 0.049
-clock group power, typical, workload activity (mW)     7.48               6.82
-global route overflow, worst setup / hold (ns)         0, +0.04 / +0.15   0, +0.09 / +0.15
-=====================================================  =================  =================
+=====================================================  ====================  ====================
+tree stage, estimated wires                            release 1.6           fix
+=====================================================  ====================  ====================
+sinks after clustering, region width (units)           279, 41.4             238, 13.6
+clock buffers from the builder, path depth             418, 11 to 12         369, 10
+dummy loads                                            106                   19
+corridor leaves (registers)                            none                  10 (71)
+spine delay stages, offset slow / fast (ns)            2, -0.011 / -0.010    4, -0.002 / -0.035
+top skew slow / fast (ns)                              0.234 / 0.119         0.093 / 0.049
+clock group power, typical, workload activity (mW)     7.48                  6.82
+global route overflow, worst setup / hold (ns)         0, +0.04 / +0.15      0, +0.09 / +0.15
+=====================================================  ====================  ====================
 
 The corridor registers arrive 0.04 ns after the spine's mean at the slow corner, the latest of the top's
 registers. The clock group power is OpenSTA's ``Clock`` group from scripts/cts_power.tcl with the release 1.6
 sign-off workload's activity, not sign-off's figure. Sign-off's figures on the rebuilt layout are in the closing
 build's record.
+
+In the closing build
+--------------------
+
+The release 1.7 closing build (runs/r40_closing_build.rst) rebuilt both levels with this fix and the partition's
+restored port repeater. The top left 70 corridor registers off the tap and hung them on ten leaves, and sign-off
+read:
+
+=====================================================  ==============  ==============
+sign-off, ``aflao_rast``                               release 1.6     release 1.7
+=====================================================  ==============  ==============
+clock network power, typical, workload (mW)            7.425           6.680
+top's own skew (``clock_skew_ns``)                     0.232           0.128
+dummy loads in the routed database                     106             19
+top registers' spread in the flat check, slow (ns)     0.247           0.135
+spine share, slow / typical / fast (ns)                0.032 / 0.055   0.027 / 0.042
+                                                       / 0.048         / 0.035
+insertion, slow (ns), skew across both levels          3.782, 0.388    3.786, 0.271
+=====================================================  ==============  ==============
+
+The top's clock network holds its 7.21 mW budget with 0.53 mW to spare. Release 1.5 drew 5.700 mW at 10 ns,
+6.33 mW at 9.0 ns for the same energy per cycle, so 0.35 mW of the growth since then remains. It was not traced
+further: the spine now needs four delay stages against two, and its 19 dummy loads are all but one
+``sg13g2_buf_16``.

@@ -269,13 +269,49 @@ The record of the 9.0 ns changes gives 1,206 hold buffers at 250 um against 1,70
 run's database holds 1,703 hold cells, and at global route the line says 22 where the database gained 80. Counts
 of hold cells should be read from the database.
 
+In the closing build
+--------------------
+
+The release 1.7 closing build (runs/r40_closing_build.rst) ran the fix through routing, both ECO rounds and
+sign-off. Hold cells counted in each step's database with the same script:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - release 1.5
+     - release 1.6
+     - release 1.7
+   * - tree stage
+     - 1,705
+     - 2,143
+     - 1,703
+   * - global route
+     - +77
+     - +52
+     - +80
+   * - first ECO round
+     - +137
+     - +421
+     - +177
+   * - second ECO round
+     - +3
+     - +1
+     - 0
+   * - final share of cell area
+     - 5.36%
+     - 7.21%
+     - 5.50%
+
+The first ECO round added 40 cells more than release 1.5's, which was not traced. The partition's clock network
+drew 11.106 mW against 11.65 mW, its clock latency was 1.866 ns (1.925 ns in release 1.6) and its skew 0.174 ns,
+and flat hold held at every corner (+0.328 / +0.191 / +0.095 ns).
+
 Not checked
 -----------
 
-* Detailed routing, the ECO rounds, sign-off, the clock power and the top on the changed tree. The first ECO
-  round's extra 284 cells are expected to shrink with the shared repeater, but no run shows it.
-* The effect of the restored repeater on the clock network power against its 11.65 mW budget, and on the top's
-  spine balance, which reads the partition's sink arrivals.
+* Before the closing build, detailed routing, the ECO rounds, sign-off, the clock power and the top on the
+  changed tree were not run (see above for the closing build).
 * Why the tree stage's placement estimate of the port net is about three times the extracted delay.
 * The class rule follows buffers back to a port only, so a port path through a logic gate is classed by its
   endpoint (16 cells in release 1.6 and none in release 1.5 start at a logic gate). Cells whose endpoints fall in
