@@ -20,9 +20,8 @@ signed off. One uninterrupted `make -j2 signoff FLOW_CORES=8` in a fresh clone o
 `SIGNOFF PASS` on both levels and both power goals met, and `signoff run --release` passed after it
 (runs/r40_closing_build.rst). The spine tree gives the corridor registers leaves of their own, the
 partition's tree keeps its port repeater, `acq_input`'s budget is derived again and the setup margins on
-partition arcs are read path by path (runs/r36 to r39). Later commits hold records and documents. CI
-(`bash .ci/run`) passed at a1f6723, fresh clone, empty HOME: 10 passed, 0 failed. Each release rebuilds from its
-own commit (doc/releases.rst).
+partition arcs are read path by path (runs/r36 to r39). Later commits hold records and documents.
+CI (`bash .ci/run`) passed at a1f6723, fresh clone, empty HOME: 10 passed, 0 failed.
 
 Slacks are given slow / typical / fast, the worst of the three modes.
 
@@ -44,7 +43,7 @@ Slacks are given slow / typical / fast, the worst of the three modes.
 | spare islands complete, reach | every island, 150 um | 55 and 29 islands, 137.7 and 138.8 um | same |
 | hold buffers | under 10% of cell area | 5.50% partition, 1.17% top, 5.06% design | 7.21%, 1.03%, 6.59% |
 | scan chains | at most 500 flops, within 10% | 10 of 472 to 473 and 44 of 472 to 493, shift through all | same |
-| outlines, IR drop | 2,890,000 and 13,180,000 um2, 1.5% | 2,883,125 and 13,174,300 um2, 0.046% and 0.097% | same outlines, 0.046% and 0.098% |
+| outlines, IR drop | 2,890,000 and 13,180,000 um2, 1.5% | 2,883,125 and 13,174,300 um2, 0.046% and 0.097% | same, 0.046% and 0.098% |
 | DRC, LVS, antenna, strict antenna deck | clean | clean | clean |
 | four-state check, floorplan check | pass | pass | pass |
 
@@ -56,10 +55,12 @@ Open:
 * The views cannot carry the 5% derate. Read path by path, the top's sign-off is up to 0.39 ns (setup) and
   0.26 ns (hold) more optimistic into the partitions than the flat check. doc/integration.rst (Margin on
   partition arcs) gives the integrator 0.40 / 0.25 / 0.15 ns on setup and 0.30 / 0.20 / 0.15 ns on hold.
+* The two `acq_input` stages of each route sit together near the partition pins, where the specification puts
+  the first at the corridor's end (runs/r38_acq_input_power.rst).
 * Density rules (no fill is drawn) and static IR drop from real supply pads are judged by no run.
 * Sign-off's power treats the SRAM enables as independent, where the RTL ties `A_MEN` to `A_REN` and `B_MEN`
   to `B_WEN`. A power plan should take the larger figure of doc/integration.rst (Power).
-* Top mutant 106 survives the locked bench, and its reason is in runs/r31_liberty_rebuild.rst.
+* Top mutant 106 survives the locked bench, for the reason in runs/r31_liberty_rebuild.rst.
 
 Documents
 ---------
@@ -86,14 +87,14 @@ Commands
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: `make ci` (bench, coverage and mutants through `signoff`, partition flow to placement with its spare islands, `signoff --early` on both levels, floorplan check and its bad inputs, mode and RTL equivalence proofs, open-input bad input) |
+| `bash .ci/run` | the test command: `make ci` (bench, coverage and mutants through `signoff`, partition to placement, `signoff --early` on both levels, floorplan check, mode and RTL equivalence proofs, bad inputs) |
 | `make` | both levels to GDS through both ECO rounds, and the hand-off views in build/handoff/ |
-| `make -j2 signoff` | `make`, `signoff --record` on both levels, strict antenna, SDCs, checks, boundary comparison, mode proofs, four-state, netlist bench, power |
+| `make -j2 signoff` | `make`, `signoff --record` on both levels, strict antenna, SDCs, checks, boundary comparison, proofs, four-state, netlist bench, power |
 | `make checks` | flat timing, clock and spine share, views against OpenSTA, hold buffers, scan, floorplan |
 | `make checks-bad-input` | each check on its bad input in tests/cases, which must fail |
 | `make netlist-bench` | `bist`, `workload`, `status_clear` and the four `zoom_off` tests on the routed netlists of both levels |
 | `make mutant-proofs`, `make mode-proofs`, `make rtl-equiv` | formal proofs of mutant survivors, of the top's mode case analysis and of the late-input rewrite against release 1.5, each with a bad input that must fail |
-| `make boundary-compare`, `make boundary-paths` | slack through the partition pins, top sign-off against the flat check, worst and path by path |
+| `make boundary-compare`, `boundary-paths` | slack through the partition pins, top sign-off against flat, worst and path by path |
 | `make unit-power` | `acq_input` power by category |
 | `make drc-extra` | the kit's extra DRC rules on the GDS of each level, outside sign-off's run |
 | `make liberty-compare` | cells and pins of the standard-cell Liberty against the platform's older copy and the cells' LEF |
