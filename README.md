@@ -19,11 +19,11 @@ Release 1.7, the hand-off release at the 9.0 ns grade (111.1 MHz in `func` and `
 signed off. One uninterrupted `make -j2 signoff FLOW_CORES=8` in a fresh clone of 38ac571 ended with
 `SIGNOFF PASS` on both levels and both power goals met, and `signoff run --release` passed after it
 (runs/r40_closing_build.rst). The spine tree gives the corridor registers leaves of their own, the
-partition's tree keeps its port repeater, `acq_input`'s budget is derived again and the setup margins on
-partition arcs are read path by path (runs/r36 to r39). Later commits hold records and documents.
+partition's tree keeps its port repeater, `acq_input`'s budget is derived again and setup margins on
+partition arcs are read path by path (runs/r36 to r39). Later commits are records and documents.
 CI (`bash .ci/run`) passed at a1f6723, fresh clone, empty HOME: 10 passed, 0 failed.
 
-Slacks are given slow / typical / fast, the worst of the three modes.
+Slacks are slow / typical / fast, worst of the three modes.
 
 | target | required | release 1.7 | release 1.6 |
 |---|---|---|---|
@@ -39,7 +39,7 @@ Slacks are given slow / typical / fast, the worst of the three modes.
 | clock insertion / skew, both levels | 5.1 / 0.6 ns | 3.786 / 0.271 ns (slow), skew 0.181 / 0.136 ns | 3.782 / 0.388, 0.282 / 0.216 |
 | top's own skew (`clock_skew_ns`) | 0.6 ns | 0.128 ns | 0.232 |
 | spine against partition registers | 0.15 ns | 0.027 / 0.042 / 0.035 ns | 0.032 / 0.055 / 0.048 |
-| views' clock tree paths against OpenSTA | within 20 ps | 0.000 ns at each corner | same |
+| views' clock tree paths against OpenSTA | within 20 ps | 0.000 ns, each corner | same |
 | spare islands complete, reach | every island, 150 um | 55 and 29 islands, 137.7 and 138.8 um | same |
 | hold buffers | under 10% of cell area | 5.50% partition, 1.17% top, 5.06% design | 7.21%, 1.03%, 6.59% |
 | scan chains | at most 500 flops, within 10% | 10 of 472 to 473 and 44 of 472 to 493, shift through all | same |
@@ -90,12 +90,12 @@ Commands
 | `bash .ci/run` | the test command: `make ci` (bench, coverage and mutants through `signoff`, partition to placement, `signoff --early` on both levels, floorplan check, mode and RTL equivalence proofs, bad inputs) |
 | `make` | both levels to GDS through both ECO rounds, and the hand-off views in build/handoff/ |
 | `make -j2 signoff` | `make`, `signoff --record` on both levels, strict antenna, SDCs, checks, boundary comparison, proofs, four-state, netlist bench, power |
-| `make checks` | flat timing, clock and spine share, views against OpenSTA, hold buffers, scan, floorplan |
+| `make checks` | flat timing, clock and spine share, views against OpenSTA, hold buffers, hold cells, scan, floorplan |
 | `make checks-bad-input` | each check on its bad input in tests/cases, which must fail |
 | `make netlist-bench` | `bist`, `workload`, `status_clear` and the four `zoom_off` tests on the routed netlists of both levels |
 | `make mutant-proofs`, `make mode-proofs`, `make rtl-equiv` | formal proofs of mutant survivors, of the top's mode case analysis and of the late-input rewrite against release 1.5, each with a bad input that must fail |
 | `make boundary-compare`, `boundary-paths` | slack through the partition pins, top sign-off against flat, worst and path by path |
-| `make unit-power` | `acq_input` power by category |
+| `make unit-power` | `acq_input` power by part |
 | `make drc-extra` | the kit's extra DRC rules on the GDS of each level, outside sign-off's run |
 | `make liberty-compare` | cells and pins of the standard-cell Liberty against the platform's older copy and the cells' LEF |
 | `make bench`, `four-state`, `model`, `pictures` | bench on RTL, four-state reset check, Murphi models (outside CI), layout pictures |
