@@ -49,9 +49,9 @@ Slacks are slow / typical / fast, worst of the three modes.
 
 Open:
 
-* The kit's extra DRC rules are left out of sign-off for their run time. On this release's GDS (`make drc-extra`)
-  the front-end, back-end and well decks found no marker on either level, and the maximal deck had not ended at
-  landing (runs/r40_closing_build.rst), so neither level's extra rules are judged yet.
+* The kit's extra DRC rules run outside sign-off (`make drc-extra`). On this release's GDS the partition has no
+  marker (3 h 15 min). The top's maximal deck had not ended at landing, so the top's extra rules are not judged
+  (runs/r40_closing_build.rst).
 * The views cannot carry the 5% derate. Read path by path, the top's sign-off is up to 0.39 ns (setup) and
   0.26 ns (hold) more optimistic into the partitions than the flat check. doc/integration.rst (Margin on
   partition arcs) gives the integrator 0.40 / 0.25 / 0.15 ns on setup and 0.30 / 0.20 / 0.15 ns on hold.
