@@ -117,8 +117,13 @@ came back to release 1.5's share (runs/r37_hold_cells.rst):
      - 2,617 (7.21%)
      - 1,960 (5.50%)
 
-``acq_input`` drew 2.559 mW against its budget of 2.72 mW (runs/r38_acq_input_power.rst), and every other unit row
-of both levels holds (build/power/*.rst).
+``acq_input`` drew 2.559 mW against its budget of 2.72 mW (runs/r38_acq_input_power.rst). From the power
+breakdown of each level: the partition's SRAMs 15.634 (15.64), window registers 4.660 (4.77), bank pipeline
+registers 5.335 (5.55), gated datapath registers 3.072 (3.55), readout buffer registers 1.209 (1.66), arbiter
+registers 0.802 (0.89), collar, configuration and reset registers 0.110 (0.22), logic and delay cells 1.920
+(2.11); the top's ``readout_engine`` 6.852 (6.99) and ``command_decoder`` 1.637 (1.66). The partition's own-level
+registers (0.389 mW) and the top's row of BIST, test control, repeaters and port buffers were not set against
+their budget rows here.
 
 Project checks
 --------------
