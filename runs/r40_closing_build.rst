@@ -202,7 +202,7 @@ build's own thread count was left at 8.
      - 0 markers, 139 s
    * - maximal deck (one thread, the sign-off command's setting)
      - 0 markers in 272 rules, 11,531 s (from 04:52:35)
-     - not ended at landing (started 05:37:40; 2 h 40 min and 160 CPU min at 08:18)
+     - not ended at landing (started 05:37:40; 3 h 3 min and 182 CPU min at 08:40, at deck line 2751)
 
 The partition's run ended at 08:04:51 with exit status 0, 3 h 14 min 35 s from its start, 12,440 s of user CPU
 time (``/usr/bin/time -v``), and 6.1 GB at most::
@@ -211,10 +211,11 @@ time (``/usr/bin/time -v``), and 6.1 GB at most::
     Number of DRC errors for maximum rule set: 0
     KLayout DRC run for maximum ruleSet completed in 11531.27 seconds
 
-So ``rast_channel``'s extra rules are judged for the first time, with no marker. The top's maximal deck had not ended when this session landed, at 2 h 40 min on one thread and 3.6 GB
-(``ps`` at 08:18), against the partition's 3 h 12 min for the same deck. The top's extra rules are therefore not
-judged. The run ends with this session's stop; the next one starts it first, on this build's GDS, which is kept
-with the build folder.
+So ``rast_channel``'s extra rules are judged for the first time, with no marker. The top's maximal deck had not ended when this session landed: at 08:40 it had run 3 h 3 min on one thread
+(182 CPU minutes, 3.9 GB), and the Ruby interpreter's current line, read with gdb (``rb_sourceline``), was deck
+line 2751, the ``Seal.c1.Via3`` rule, after which 82 of the deck's 272 rule outputs remain. The partition needed
+3 h 12 min for the whole deck. The top's extra rules are therefore not judged. The run ends with this session's
+stop; the next session starts it first, on this build's GDS, which is kept with the build folder.
 
 On release 1.6's GDS the maximal deck had not ended on either level when that session stopped. Run again on that
 GDS at the start of this session (one thread each, with the deck's log written to a file), both runs were still
