@@ -178,6 +178,7 @@ signoff: views signoff-rast_channel signoff-aflao_rast strict-antenna-rast_chann
 	$(MAKE) --no-print-directory handoff-sdc
 	$(MAKE) --no-print-directory checks
 	$(MAKE) --no-print-directory boundary-compare
+	$(MAKE) --no-print-directory boundary-paths
 	$(MAKE) --no-print-directory mode-proofs
 	scripts/four_state.sh
 	$(MAKE) --no-print-directory netlist-bench

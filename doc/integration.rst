@@ -254,7 +254,9 @@ Release 1.6 was handed off with setup margins of 0.20 / 0.15 / 0.10 ns, derived 
 derates, which the readout and acquisition inputs exceed. Read the same way on the release 1.7 closing build at
 38ac571 in ``func`` (``make boundary-paths``), flat minus sign-off reached -0.389 / -0.227 / -0.139 ns on setup
 (``rd_credit``) and -0.257 / -0.152 / -0.090 ns on hold into the partitions, and at most 0.049 ns on setup out of
-them, inside the margins.
+them, inside the margins. ``bist``, read at its slow and fast corners, gives the same worst groups and figures
+(runs/r41_open_items.rst). ``make boundary-paths`` judges each corner's largest difference against the margins
+above, and ``make signoff`` runs it.
 
 The views cannot carry the derate themselves, because ``write_timing_model`` writes the same arcs with and
 without it, and a written check arc does not keep its clock and data parts apart. The top's sign-off

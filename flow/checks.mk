@@ -197,15 +197,21 @@ liberty-compare-bad-input:
 	  echo "bad input liberty_compare_pin_removed: FAIL, the check failed for another reason, see $$log"; exit 1; \
 	fi
 
-# each path through the partition pins in func, the top's sign-off against the flat check, split into
-# its parts (runs/r39_boundary_setup.rst): hold and setup into the partitions, setup out of them
+# each path through the partition pins in func and bist, the top's sign-off against the flat check, split
+# into its parts (runs/r39_boundary_setup.rst, runs/r41_open_items.rst): hold and setup into the
+# partitions, setup out of them, each corner's largest difference judged against the margin on
+# partition arcs of the integration notes. bist is signed off at the slow and fast corners only.
 .PHONY: boundary-paths
 boundary-paths:
 	BOUNDARY_PATHS_MODE=func BOUNDARY_PATHS_CHECK=hold scripts/boundary_paths.sh slow typ fast
 	BOUNDARY_PATHS_MODE=func BOUNDARY_PATHS_CHECK=setup scripts/boundary_paths.sh slow typ fast
 	BOUNDARY_PATHS_MODE=func BOUNDARY_PATHS_CHECK=setup BOUNDARY_PATHS_DIRECTION=out_of scripts/boundary_paths.sh slow typ fast
+	BOUNDARY_PATHS_MODE=bist BOUNDARY_PATHS_CHECK=hold scripts/boundary_paths.sh slow fast
+	BOUNDARY_PATHS_MODE=bist BOUNDARY_PATHS_CHECK=setup scripts/boundary_paths.sh slow fast
+	BOUNDARY_PATHS_MODE=bist BOUNDARY_PATHS_CHECK=setup BOUNDARY_PATHS_DIRECTION=out_of scripts/boundary_paths.sh slow fast
 
 # A data check on a partition pin puts a line into its setup path that the reading does not take apart.
+# A margin below the largest difference of the build must fail the judgement (tests/cases/boundary_paths_margin).
 .PHONY: boundary-paths-bad-input
 boundary-paths-bad-input:
 	@if BOUNDARY_PATHS_CHECK=setup BOUNDARY_PATHS_MODE=func BOUNDARY_PATHS_CONSTRAINTS=$(cases)/boundary_paths_data_check \
@@ -215,5 +221,14 @@ boundary-paths-bad-input:
 	  echo "bad input boundary_paths_data_check: failed as expected: $$reason"; \
 	else \
 	  echo "bad input boundary_paths_data_check: FAIL, the reading failed for another reason, see build/boundary_paths_bad.log"; \
+	  exit 1; \
+	fi
+	@if env BOUNDARY_PATHS_CHECK=hold BOUNDARY_PATHS_MODE=func $$(cat $(cases)/boundary_paths_margin/environment) \
+	    BOUNDARY_PATHS_OUT=build/boundary_paths_margin_bad scripts/boundary_paths.sh slow >build/boundary_paths_margin_bad.log 2>&1; then \
+	  echo "bad input boundary_paths_margin: FAIL, the reading passed"; exit 1; \
+	elif reason=$$(grep -m1 'reason=over_margin' build/boundary_paths_margin_bad.log); then \
+	  echo "bad input boundary_paths_margin: failed as expected: $$reason"; \
+	else \
+	  echo "bad input boundary_paths_margin: FAIL, the reading failed for another reason, see build/boundary_paths_margin_bad.log"; \
 	  exit 1; \
 	fi

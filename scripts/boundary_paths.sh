@@ -1,6 +1,10 @@
 #!/usr/bin/env bash
 # usage: [BOUNDARY_PATHS_BUILD=DIR] [BOUNDARY_PATHS_MODE=shift] [BOUNDARY_PATHS_CHECK=hold|setup]
-#   [BOUNDARY_PATHS_DIRECTION=into|out_of] scripts/boundary_paths.sh [CORNER...]
+#   [BOUNDARY_PATHS_DIRECTION=into|out_of] [BOUNDARY_PATHS_MARGIN=NS] scripts/boundary_paths.sh [CORNER...]
+# Each corner's largest difference, flat minus sign-off, is judged against the margin on
+# partition arcs that the integration notes give (Margin on partition arcs): sign-off of the top
+# may be that much more optimistic than the flat check. BOUNDARY_PATHS_MARGIN sets one margin for
+# every corner in its place.
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -24,6 +28,9 @@ if [ "$BOUNDARY_PATHS_DIRECTION" = out_of ]; then
 fi
 
 declare -A extraction=([slow]=slow_1p08V_125C [typ]=typ_1p20V_25C [fast]=fast_1p32V_m40C)
+# margins on partition arcs in ns, integration notes (Margin on partition arcs)
+declare -A hold_margin=([slow]=0.30 [typ]=0.20 [fast]=0.15)
+declare -A setup_margin=([slow]=0.40 [typ]=0.25 [fast]=0.15)
 
 status=0
 for corner in $corners; do
@@ -59,6 +66,27 @@ for corner in $corners; do
   done
 
   cat "$out/split.txt"
+
+  # the largest difference against the margin; a row without a number fails the reading
+  if [ "$check" = hold ]; then
+    margin=${BOUNDARY_PATHS_MARGIN:-${hold_margin[$corner]}}
+  else
+    margin=${BOUNDARY_PATHS_MARGIN:-${setup_margin[$corner]}}
+  fi
+  judged=$(awk -v margin="$margin" '
+    NR == 1 { if ($1 != "group" || $0 !~ / difference /) { bad = "header"; exit } next }
+    NF < 6 || $6 !~ /^[-+]?[0-9]+\.[0-9]+$/ { bad = "row_" NR; exit }
+    { rows++; if (worst == "" || $6 + 0 < worst + 0) { worst = $6; group = $1 } }
+    END {
+      if (bad != "") { printf "result=FAIL reason=unparsed_%s\n", bad; exit }
+      if (rows == 0) { print "result=FAIL reason=no_rows"; exit }
+      printf "largest=%s group=%s margin=%s result=%s%s\n", worst, group, margin,
+        (worst + margin < 0) ? "FAIL" : "PASS", (worst + margin < 0) ? " reason=over_margin" : ""
+    }' "$out/split.txt")
+  echo "boundary_paths margin mode=$mode corner=$corner check=$check direction=$BOUNDARY_PATHS_DIRECTION ${judged:-result=FAIL reason=no_split}"
+  if [[ $judged != *result=PASS* ]]; then
+    status=1
+  fi
 done
 
 exit $status
