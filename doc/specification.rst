@@ -1104,7 +1104,10 @@ Power is judged on the sustained workload (the testbench's ``workload`` run, 20,
 partition's own figure. Both are release 1.2's energy per cycle (0.420 and 1.880 nJ) at 111.1 MHz. The budgets
 below share those limits out by unit. Each is release 1.5's budget at 10 ns scaled by 46.6 / 42.0 (the same
 energy per cycle), to 0.01 mW, with the margin taking the rest. ``acq_input`` is the exception, since its earlier
-budget did not hold the repeaters that the breakdown counts in it (below). Registers are counted with their clock pins, and the
+budget did not hold the repeaters that the breakdown counts in it (below). The registers at the partition's own
+level (the input registers of the sample, trigger, configuration and readout pins, the BIST input registers and
+the wake-up counter) had no row before release 1.7: their row is release 1.5's figure of 0.350 mW scaled the
+same way, and the margin gives up the 0.39 mW. Registers are counted with their clock pins, and the
 clock network is the tree's buffers and gates.
 
 .. list-table:: Power budget of ``rast_channel`` on the workload, typical corner
@@ -1129,10 +1132,12 @@ clock network is the tree's buffers and gates.
      - 0.89
    * - configuration, collars and reset synchronizer registers
      - 0.22
+   * - input, BIST input and wake-up registers at the partition's own level
+     - 0.39
    * - logic and hold delay cells
      - 2.11
    * - margin
-     - 0.56
+     - 0.17
    * - total, the specification's limit
      - 46.6
 

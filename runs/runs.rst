@@ -729,3 +729,27 @@ before the clock tree. Area is standard-cell area without macros. A dash means t
      - clean
      - 269,079
      - r40_closing_build
+   * - dummy loads given the leaf master, on the release 1.7 routed databases (no new layout)
+     - ``aflao_rast``
+     - 38ac571
+     - reading of sign-off's export; clock network 6.680 -> 6.421 mW (typical), earliest and latest register
+       arrival unchanged
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r41_open_items
+   * - dummy loads given the leaf master, on the release 1.7 routed databases (no new layout)
+     - ``rast_channel``
+     - 38ac571
+     - reading of sign-off's export; clock network 11.106 -> 10.707 mW (typical), earliest and latest register
+       arrival unchanged
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r41_open_items
