@@ -202,7 +202,8 @@ build's own thread count was left at 8.
      - 0 markers, 139 s
    * - maximal deck (one thread, the sign-off command's setting)
      - 0 markers in 272 rules, 11,531 s (from 04:52:35)
-     - not ended at landing (started 05:37:40; 3 h 3 min and 182 CPU min at 08:40, at deck line 2751)
+     - not ended at landing (started 05:37:40; 3 h 3 min and 182 CPU min at 08:40; how far it had got is not
+       known, see below)
 
 The partition's run ended at 08:04:51 with exit status 0, 3 h 14 min 35 s from its start, 12,440 s of user CPU
 time (``/usr/bin/time -v``), and 6.1 GB at most::
@@ -212,9 +213,11 @@ time (``/usr/bin/time -v``), and 6.1 GB at most::
     KLayout DRC run for maximum ruleSet completed in 11531.27 seconds
 
 So ``rast_channel``'s extra rules are judged for the first time, with no marker. The top's maximal deck had not ended when this session landed: at 08:40 it had run 3 h 3 min on one thread
-(182 CPU minutes, 3.9 GB), and the Ruby interpreter's current line, read with gdb (``rb_sourceline``), was deck
-line 2751, the ``Seal.c1.Via3`` rule, after which 82 of the deck's 272 rule outputs remain. The partition needed
-3 h 12 min for the whole deck. The top's extra rules are therefore not judged. The run ends with this session's
+(182 CPU minutes, 3.9 GB). The Ruby interpreter's current line, read with gdb (``rb_sourceline``), was 2751, which
+this record first took for a line of the deck (the ``Seal.c1.Via3`` rule, 82 of 272 rule outputs left). It is not:
+the next session read the same 2751 five seconds into a fresh run of the deck, and a Ruby backtrace shows it to
+be line 2751 of KLayout's own ``_drc_engine.rb`` (``_tcmd``, where every timed command runs). How far the run had
+got is therefore not known (runs/r42_top_extra_rules.rst). The partition needed 3 h 12 min for the whole deck. The top's extra rules are therefore not judged. The run ends with this session's
 stop; the next session starts it first, on this build's GDS, which is kept with the build folder.
 
 On release 1.6's GDS the maximal deck had not ended on either level when that session stopped. Run again on that
