@@ -1,5 +1,5 @@
-Release 1.7: the top's extra DRC rules, second run
-==================================================
+Release 1.7: the top's extra DRC rules, second and third runs
+=============================================================
 
 ``make drc-extra-aflao_rast DRC_EXTRA_JOBS=2`` ran again on the release 1.7 closing build's GDS
 (runs/r40_closing_build.rst), in a fresh clone of 38ac571 whose build/ links to that build's folder, so that the
@@ -33,17 +33,31 @@ line 2751 of KLayout's ``_drc_engine.rb`` (``_tcmd``, which runs every timed com
 and says nothing about the deck's progress.
 
 A Ruby backtrace names the deck's line. Taken on the sign-off run, its stderr would go into the deck's log, which
-the sign-off command reads, so the backtrace is written through a file of its own: gdb moves the process's
-stderr to a new file (``dup``, ``open``, ``dup2``), calls ``rb_backtrace``, and puts stderr back. On a diagnostic
-run of the partition's deck this wrote the backtrace into the new file and nothing into the run's log; on the top's
-run the log stayed at 0 bytes. The probe runs every 15 minutes; its readings:
+the sign-off command reads, so the backtrace was written through a file of its own: gdb moved the process's
+stderr to a new file (``dup``, ``open``, ``dup2``), called ``rb_backtrace``, and put stderr back. On a diagnostic
+run of the partition's deck this wrote the backtrace into the new file and nothing into the run's log. On the
+top's run, the first reading (10:05:30, 1 h 4 min elapsed, 64 CPU min, 3.6 GB) gave deck line 1993,
+``Abut_PWell_Tie_NAct = NAct.ext_interacting(Abut_PWell_Tie)``, a layer derived ahead of the deck's first rule,
+where the diagnostic runs on release 1.6's GDS also stood after 116 CPU minutes.
 
-::
+The second reading, at 10:20:31, crashed the run: KLayout ended on signal 11 while gdb was attached, and the sign-off
+command reported it::
 
-    10:05:30 deck line 1993, 1 h 4 min elapsed, 64 CPU min, 3.6 GB
+    ERROR drc          2 of 3 items passed, 5069 s
+    run: klayout exited with -11: no output; see .../aflao_rast_extra_rules/drc/extra.log
+    SIGNOFF FAIL aflao_rast_extra_rules (not signed off): 0 passed; failed: drc
 
-Line 1993 is ``Abut_PWell_Tie_NAct = NAct.ext_interacting(Abut_PWell_Tie)``, a layer derived ahead of the deck's
-first rule, where the diagnostic runs on release 1.6's GDS also stood after 116 CPU minutes.
+Calling into a process that is inside a C++ operation is not safe, and this run was lost to it. The run's report
+also notes that the partitions are black boxes in it (``rast_channel``, passed in its own run) and that density is
+not checked.
+
+Third run
+---------
+
+The run started again at 10:30:18 UTC on the same GDS (SHA-1 unchanged), with no probe that attaches to the
+process: a watcher reads its elapsed time, CPU time and memory from ``ps`` every ten minutes. The partition's
+diagnostic run of the same deck (flat, one thread, its own log and report outside the build) goes on beside it
+with a backtrace every two minutes, to show where the deck's time goes on a level whose run ends.
 
 Not judged yet
 --------------
