@@ -214,6 +214,32 @@ drc-extra-rast_channel drc-extra-aflao_rast: drc-extra-%:
 	grep -q '^extra_rules = true$$' $(DRC_EXTRA_OUT)/$*_extra_rules.toml
 	signoff run $(DRC_EXTRA_OUT)/$*_extra_rules.toml $(DRC_EXTRA_ARGS) --only drc -j $(DRC_EXTRA_JOBS) --out build/signoff/$*_extra_rules
 
+# the kit's density deck on the hand-off GDS of each level (scripts/density.sh)
+# The block draws no fill: the minimum densities are listed for the chip's fill, and every other
+# rule of the deck (maximum densities, LBE, slits) must have no marker. DENSITY_GDS_DIR can point
+# at another build's hand-off folder.
+DENSITY_OUT = build/density
+DENSITY_GDS_DIR ?= $(HANDOFF)
+
+.PHONY: density density-rast_channel density-aflao_rast density-bad-input
+density: density-rast_channel density-aflao_rast
+
+density-rast_channel density-aflao_rast: density-%:
+	scripts/density.sh $(DENSITY_GDS_DIR)/$*.gds $* $(DENSITY_OUT)
+
+# a cell whose Metal3 covers it must fail on the maximum Metal3 density
+density-bad-input:
+	mkdir -p $(DENSITY_OUT)/bad
+	$(PYTHON_EXE) tests/cases/density_metal_plate/make_plate.py $(DENSITY_OUT)/bad/plate.gds
+	@if scripts/density.sh $(DENSITY_OUT)/bad/plate.gds plate $(DENSITY_OUT)/bad >$(DENSITY_OUT)/bad.log 2>&1; then \
+	  echo "bad input density_metal_plate: FAIL, the judgement passed"; exit 1; \
+	elif reason=$$(grep -m1 'DENSITY FAIL plate markers on M3.k' $(DENSITY_OUT)/bad.log); then \
+	  echo "bad input density_metal_plate: failed as expected: $$reason"; \
+	else \
+	  echo "bad input density_metal_plate: FAIL, the judgement failed for another reason, see $(DENSITY_OUT)/bad.log"; \
+	  exit 1; \
+	fi
+
 # The mode SDCs place the port budgets at the mean clock arrival through the sign-off
 # command's at_mean_arrival, so the hand-off takes each mode's constraints as the sign-off
 # run resolved and wrote them (write_sdc, with the reference pin that it chose).

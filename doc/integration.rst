@@ -385,6 +385,38 @@ With the tied enables the partition would be 9.3 mW over its 46.6 mW goal at the
 (four copies) about 35.7 mW over 208.8 mW. The goals are judged on sign-off's figure.
 
 
+Density and fill
+----------------
+
+Neither level draws metal or active fill. On the hand-off GDS of release 1.7 the kit's density deck
+(``make density``, runs/r43_density.rst) puts markers on the minimum-density rules only: global Activ, Metal1 to
+Metal5, TopMetal1 and TopMetal2, and Activ and Metal1 to Metal5 in some 800 um windows. No maximum-density, LBE or
+slit-density rule has a marker on either level. The chip's fill must bring the block's area to the minimum
+densities. Global densities of ``aflao_rast`` with its four partitions (%):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Activ
+     - GatPoly
+     - Metal1
+     - Metal2
+     - Metal3
+     - Metal4
+     - Metal5
+     - TopMetal1
+     - TopMetal2
+   * - 30.74
+     - 19.74
+     - 25.14
+     - 16.62
+     - 20.08
+     - 17.40
+     - 9.80
+     - 10.79
+     - 15.95
+
+
 Hand-off views
 --------------
 

@@ -426,3 +426,9 @@ not hold the corridor repeaters that the power breakdown counts in it (runs/r38_
 margins on partition arcs are read path by path for setup as well as hold, and the setup margins become 0.40 /
 0.25 / 0.15 ns (runs/r39_boundary_setup.rst). The ECO rounds' incremental global route names its congestion
 report, which release 1.6 wrote into the checkout's root.
+
+After the closing build, commits on release 1.7 add no change to its layout: ``make boundary-paths`` reads
+``bist`` too and judges each corner against the margins on partition arcs, and ``make signoff`` runs it;
+``make density`` runs the kit's density deck (the block draws no fill, and only minimum-density rules have
+markers); the partition's own-level registers get a power budget row of 0.39 mW from the margin; and the top's
+extra DRC rules were run again (runs/r41_open_items.rst to runs/r43_density.rst).
