@@ -203,7 +203,7 @@ build's own thread count was left at 8.
    * - maximal deck (one thread, the sign-off command's setting)
      - 0 markers in 272 rules, 11,531 s (from 04:52:35)
      - not ended at landing (started 05:37:40; 3 h 3 min and 182 CPU min at 08:40; how far it had got is not
-       known, see below)
+       known, see below); run again in runs/r42_top_extra_rules.rst, not ended there either
 
 The partition's run ended at 08:04:51 with exit status 0, 3 h 14 min 35 s from its start, 12,440 s of user CPU
 time (``/usr/bin/time -v``), and 6.1 GB at most::

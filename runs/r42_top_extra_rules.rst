@@ -9,8 +9,10 @@ digest as at the first run). It writes its own folder, build/signoff/aflao_rast_
 one thread (``-rd run_mode=flat -rd threads=1``, its log to /dev/null), and the wells, front-end and back-end
 decks on two.
 
-Beside it ran only work of one to four threads each (runs/r41_open_items.rst, the density deck, CI), at most 13
-threads in all besides the extra rules' own, on 15 cores.
+Beside the second run ran only work of one to twelve threads (runs/r41_open_items.rst, the density deck, CI at
+eight jobs), at most 13 threads besides the extra rules' own, on 15 cores. Beside the third run ran the density
+deck (four threads), CI (eight jobs, 12:25 to 12:40) and the two deep-mode runs below (six and two threads asked
+for, one busy in each): at most 16 threads asked for besides the extra rules' own, and about 11 busy.
 
 Decks that ended
 ----------------
@@ -36,7 +38,7 @@ A Ruby backtrace names the deck's line. Taken on the sign-off run, its stderr wo
 the sign-off command reads, so the backtrace was written through a file of its own: gdb moved the process's
 stderr to a new file (``dup``, ``open``, ``dup2``), called ``rb_backtrace``, and put stderr back. On a diagnostic
 run of the partition's deck this wrote the backtrace into the new file and nothing into the run's log. On the
-top's run, the first reading (10:05:30, 1 h 4 min elapsed, 64 CPU min, 3.6 GB) gave deck line 1993,
+top's run, the first reading (10:05:30, 1 h 4 min elapsed, 64 CPU min, 3,573,068 KiB resident) gave deck line 1993,
 ``Abut_PWell_Tie_NAct = NAct.ext_interacting(Abut_PWell_Tie)``, a layer derived ahead of the deck's first rule,
 where the diagnostic runs on release 1.6's GDS also stood after 116 CPU minutes.
 
@@ -54,12 +56,34 @@ not checked.
 Third run
 ---------
 
-The run started again at 10:30:18 UTC on the same GDS (SHA-1 unchanged), with no probe that attaches to the
-process: a watcher reads its elapsed time, CPU time and memory from ``ps`` every ten minutes. The partition's
-diagnostic run of the same deck (flat, one thread, its own log and report outside the build) goes on beside it
-with a backtrace every two minutes, to show where the deck's time goes on a level whose run ends.
+The run started again at 10:30:18 UTC on the same GDS (SHA-1 unchanged), and its maximal deck at 10:35:23, with no
+probe that attaches to the process: a watcher read its elapsed time, CPU time and memory from ``ps`` every ten
+minutes (resident 3,572,596 KiB up to 13:08, 3,891,384 KiB from 13:18). A diagnostic run of the partition's deck in the same flat mode,
+with its own log and report and a backtrace every two minutes, stood at deck line 1993 from its 10th to at least
+its 35th CPU minute, and was stopped at 10:39 to leave its core to the runs below.
 
-Not judged yet
---------------
+At 13:47:44, when this session landed, the third run's maximal deck had run 3 h 12 min (3 h 12 min of CPU, 3,891,384
+KiB resident) and had not ended. Its position is not known, since nothing attaches to it. The run ends with the session's
+stop. The top's run has therefore had no five hours alone on its cores in any session: 3 h 3 min in the first,
+1 h 24 min in the second (lost to the probe) and 3 h 12 min in the third. The top's extra rules are not judged.
 
-The top's maximal deck is running at the time of this record.
+Deep mode beside it
+-------------------
+
+The deck's own default is deep (hierarchical) mode; the sign-off command sets flat. The same deck ran in deep
+mode, outside sign-off, on a copy of the top run's checked GDS (same SHA-1, 89a4b209...) with six threads, and on
+the partition's checked GDS of its sign-off extra-rules run with two, each with its own report and log:
+
+* Partition: 0 markers. The deck's 292 ``Rule ...: N error(s)`` lines equal those of the sign-off command's
+  flat run line for line (all 0). 9,468 s by the deck's figure (flat: 11,531 s), 2 h 37 min 50 s wall, 9,798 s
+  of user CPU, at most 3,681,292 KiB resident, from 10:39:02 to 13:16:52.
+* Top: had not ended at 13:47:44 after 3 h 9 min (3 h 11 min of CPU, one thread busy, 3,663,364 KiB resident).
+
+Deep mode on the partition therefore gives sign-off's flat result in 82% of its time, and would stand in for the
+top once it ends; neither top run ended here.
+
+Next run
+--------
+
+The top's run is started first in the next session, on the same GDS, and left alone for at least five hours, with
+the deep-mode run beside it. A probe that calls into the process is not used again.

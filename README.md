@@ -10,7 +10,7 @@ SG13G2 with OpenROAD-flow-scripts, as the top level `aflao_rast` with one harden
 placed four times. Each partition holds four 1024x32 two-port SRAMs, one
 per bank, with memory BIST and full scan.
 
-![Routed aflao_rast of release 1.7 with its four partitions: SRAMs grey, cells coloured by unit](runs/pictures/aflao_rast_merged.png)
+![Routed aflao_rast, release 1.7, four partitions: SRAMs grey, cells by unit](runs/pictures/aflao_rast_merged.png)
 
 Status
 ------
@@ -18,10 +18,9 @@ Status
 Release 1.7, the hand-off release at the 9.0 ns grade (111.1 MHz in `func` and `bist`, 40 ns in `shift`), is
 signed off. One uninterrupted `make -j2 signoff FLOW_CORES=8` in a fresh clone of 38ac571 ended with
 `SIGNOFF PASS` on both levels and both power goals met, and `signoff run --release` passed after it
-(runs/r40_closing_build.rst). The spine tree gives the corridor registers leaves of their own, the
-partition's tree keeps its port repeater, `acq_input`'s budget is derived again and setup margins on
-partition arcs are read path by path (runs/r36 to r39). Later commits are records and documents.
-CI (`bash .ci/run`) passed at a1f6723, fresh clone, empty HOME: 10 passed, 0 failed.
+(runs/r40_closing_build.rst), after the changes of runs/r36 to r39. Later commits add records, documents, margin
+judgements on partition arcs and the density deck (runs/r41 to r43).
+CI (`bash .ci/run`) passed at 61011ff, fresh clone, empty HOME: 10 passed, 0 failed.
 
 Slacks are slow / typical / fast, worst of the three modes.
 
@@ -50,16 +49,21 @@ Slacks are slow / typical / fast, worst of the three modes.
 Open:
 
 * The kit's extra DRC rules run outside sign-off (`make drc-extra`). On this release's GDS the partition has no
-  marker (3 h 15 min). The top's maximal deck had not ended at landing, so the top's extra rules are not judged
-  (runs/r40_closing_build.rst).
-* The views cannot carry the 5% derate. Read path by path, the top's sign-off is up to 0.39 ns (setup) and
-  0.26 ns (hold) more optimistic into the partitions than the flat check. doc/integration.rst (Margin on
-  partition arcs) gives the integrator 0.40 / 0.25 / 0.15 ns on setup and 0.30 / 0.20 / 0.15 ns on hold.
+  marker (3 h 15 min). The top's maximal deck, flat on one thread as sign-off runs it, has not ended in any run
+  (at most 3 h 12 min; a probe ended one run), so the top's extra rules are not judged
+  (runs/r42_top_extra_rules.rst).
+* The views cannot carry the 5% derate: the top's sign-off is up to 0.39 ns (setup) and 0.26 ns (hold) more
+  optimistic into the partitions than the flat check. doc/integration.rst (Margin on partition arcs) gives
+  0.40 / 0.25 / 0.15 ns on setup and 0.30 / 0.20 / 0.15 ns on hold, against which `make boundary-paths` judges
+  `func` and `bist`.
 * The two `acq_input` stages of each route sit together near the partition pins, where the specification puts
   the first at the corridor's end (runs/r38_acq_input_power.rst).
-* Density rules (no fill is drawn) and static IR drop from real supply pads are judged by no run.
-* Sign-off's power treats the SRAM enables as independent, where the RTL ties `A_MEN` to `A_REN` and `B_MEN`
-  to `B_WEN`. A power plan should take the larger figure of doc/integration.rst (Power).
+* The block draws no fill: Activ, Metal1 to Metal5 and both top metals lie under the kit's minimum densities
+  (runs/r43_density.rst). Static IR drop from real supply pads is judged by no run.
+* Dummy loads left at `buf_16` beside `buf_4` clock leaves cost 1.86 mW; not changed in this layout
+  (runs/r41_open_items.rst).
+* Sign-off's power treats the tied SRAM enables (`A_MEN` and `A_REN`, `B_MEN` and `B_WEN`) as independent; a
+  power plan should take the larger figure of doc/integration.rst (Power).
 * Top mutant 106 survives the locked bench, for the reason in runs/r31_liberty_rebuild.rst.
 
 Documents
@@ -87,20 +91,19 @@ Commands
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: `make ci` (bench, coverage and mutants through `signoff`, partition to placement, `signoff --early` on both levels, floorplan check, mode and RTL equivalence proofs, bad inputs) |
+| `bash .ci/run` | the test command: `make ci` (bench, coverage, mutants, partition to placement, `signoff --early` on both levels, floorplan check, proofs, bad inputs) |
 | `make` | both levels to GDS through both ECO rounds, and the hand-off views in build/handoff/ |
-| `make -j2 signoff` | `make`, `signoff --record` on both levels, strict antenna, SDCs, checks, boundary comparison, proofs, four-state, netlist bench, power |
+| `make -j2 signoff` | `make`, `signoff --record` on both levels, strict antenna, SDCs, checks, boundary comparison and paths, proofs, four-state, netlist bench, power |
 | `make checks` | flat timing, clock and spine share, views against OpenSTA, hold buffers, hold cells, scan, floorplan |
 | `make checks-bad-input` | each check on its bad input in tests/cases, which must fail |
-| `make netlist-bench` | `bist`, `workload`, `status_clear` and the four `zoom_off` tests on the routed netlists of both levels |
-| `make mutant-proofs`, `make mode-proofs`, `make rtl-equiv` | formal proofs of mutant survivors, of the top's mode case analysis and of the late-input rewrite against release 1.5, each with a bad input that must fail |
-| `make boundary-compare`, `boundary-paths` | slack through the partition pins, top sign-off against flat, worst and path by path |
+| `make netlist-bench` | `bist`, `workload`, `status_clear` and `zoom_off` tests on the routed netlists |
+| `make mutant-proofs`, `make mode-proofs`, `make rtl-equiv` | proofs of mutant survivors, the top's mode case analysis and the late-input rewrite, each with a bad input |
+| `make boundary-compare`, `boundary-paths` | slack through the partition pins, top sign-off against flat, worst and path by path against the margins |
 | `make unit-power` | `acq_input` power by part |
-| `make drc-extra` | the kit's extra DRC rules on the GDS of each level, outside sign-off's run |
-| `make liberty-compare` | cells and pins of the standard-cell Liberty against the platform's older copy and the cells' LEF |
+| `make drc-extra`, `make density` | the kit's extra DRC rules and density deck on the GDS of each level, outside sign-off's run |
+| `make liberty-compare` | standard-cell Liberty against the platform's older copy and the cells' LEF |
 | `make bench`, `four-state`, `model`, `pictures` | bench on RTL, four-state reset check, Murphi models (outside CI), layout pictures |
 
 Stages run as `make LEVEL-STAGE` (synth, floorplan, place, cts, route, finish, extract, eco, eco2, abstract)
-at `FLOW_CORES` threads, 8 by default, and repeat exactly only at the same thread count. `build/` is expected to
-be a link to a folder under /var/cache. A stage is redone only when the content of its inputs changes, with
-paths relative to the checkout, and `STAMP_LIST=1` lists the stages that would run.
+at `FLOW_CORES` threads (8), and repeat exactly only at that count. `build/` should link to a folder under
+/var/cache. A stage is redone only when its inputs' content changes, and `STAMP_LIST=1` lists what would run.
