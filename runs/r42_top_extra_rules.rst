@@ -63,8 +63,9 @@ with its own log and report and a backtrace every two minutes, stood at deck lin
 its 35th CPU minute, and was stopped at 10:39 to leave its core to the runs below.
 
 At 13:47:44, when this session landed, the third run's maximal deck had run 3 h 12 min (3 h 12 min of CPU, 3,891,384
-KiB resident) and had not ended. Its position is not known, since nothing attaches to it. The run ends with the session's
-stop. The top's run has therefore had no five hours alone on its cores in any session: 3 h 3 min in the first,
+KiB resident) and had not ended. Its position is not known, since nothing attaches to it. The watcher's last reading before the stop,
+14:28:39, gave 3 h 53 min (resident 5,155,012 KiB, rising since 14:08), and the deep-mode top run had not ended
+either at 14:32. The run ends with the session's stop. The top's run has therefore had no five hours alone on its cores in any session: 3 h 3 min in the first,
 1 h 24 min in the second (lost to the probe) and 3 h 12 min in the third. The top's extra rules are not judged.
 
 Deep mode beside it
