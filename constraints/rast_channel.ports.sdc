@@ -50,9 +50,26 @@ constrain_outputs [get_ports {scan_out[*]}]
 constrain_outputs [get_ports {stat_overflow stat_ready}]
 
 # reset
-# rst_n reaches the synchronizer's asynchronous pins only (and every register through the
-# test bypass in shift), so it gets a bound of half the period instead of a clocked budget.
-# Removal is the synchronizer's job, which is why its hold checks are cut.
 set reset_bound [expr {0.5 * $period}]
-set_max_delay -ignore_clock_latency $reset_bound -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
+if {$mode eq "shift"} {
+  # In shift, test_mode bypasses the synchronizers, so rst_n, driven from the top's rst_n port
+  # through the top's bypass, reaches the reset pin of every register of the partition.
+  # The scan protocol changes rst_n only while clk is stopped, at least half a shift period
+  # (20 ns) after the last rising edge of clk and at least half a period before the next, both at
+  # the block's pins, and holds it high through every shift (integration notes, Reset and mode
+  # sequencing, Scan). The release must then reach every reset pin, recovery time included, within
+  # half a period; the bound ignores clock latency because the next edge arrives later still.
+  # The flat check times the whole path from the top's port against the top's 20 ns bound.
+  set_max_delay -ignore_clock_latency $reset_bound -from [get_ports rst_n]
+  # Removal is cut because by protocol rst_n changes 20 ns after the last edge, when that edge has
+  # reached every register: the block's insertion delay is limited to 5.1 ns.
+  set_false_path -hold -from [get_ports rst_n]
+} else {
+  # In func and bist, rst_n is the top's synchronized reset and reaches only the asynchronous
+  # pins of the partition's own two-flop reset synchronizer. Its recovery gets a bound of half
+  # the period instead of a clocked budget.
+  set_max_delay -ignore_clock_latency $reset_bound -from [get_ports rst_n]
+  # Removal is the synchronizer's job: a release near an edge only moves it by one cycle. The
+  # flow's SDC, with test_mode free, times the bypass to every register against the same bound.
+  set_false_path -hold -from [get_ports rst_n]
+}

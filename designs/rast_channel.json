@@ -56,7 +56,7 @@
       "+test=arming,zoom_off_sustained",
       "+test=merge,zoom_off_control",
       "+test=backpressure",
-      "+test=slow_timebase",
+      "+test=slow_timebase,readout_drawing",
       "+test=pipeline",
       "+test=random +seed=1"
     ],

@@ -87,8 +87,9 @@ are 0. Every input is assumed to be driven by ``sg13g2_buf_4``, and every output
 The acquisition budget is short because the ADC capture block is adjacent. The command and readout budgets are
 longer because the display memory controller is far away. Both are the neighbours' absolute delays, so they
 stayed in ns when the grade went from 10 ns to 9.0 ns, and the block's own share of these paths went from 4.5
-and 5.5 ns to 3.5 ns. ``rst_n`` has no budget. It may be asserted at
-any time, and its release is synchronized inside the block.
+and 5.5 ns to 3.5 ns. In ``func`` and ``bist``, ``rst_n`` has no budget: it
+may change at any time, and its release is synchronized inside the block. In ``shift`` it drives every reset
+pin directly and may change only in the window of Reset and mode sequencing (Scan test).
 
 In the closing build of release 1.6 (commit 9b55547) the command and readout budgets leave the slack below at the
 slow corner, in ``func`` and ``bist`` alike, from the flat timing check, which counts each budget from a register
@@ -122,7 +123,8 @@ from registers beside the partitions, with over 2.5 ns to spare in release 1.5's
 the partition's hold delay on those inputs took its whole 3.6 ns share (runs/r33_grade_9ns.rst).
 The minimum input delay of -0.5 ns leaves cross-level skew and on-chip variation on the partition's side,
 where its own hold repair sees them. ``rst_n`` reaches only the reset synchronizer (and, in shift, every
-register through the test bypass), so it has a bound instead of a clocked budget, and its hold checks are cut.
+register through the test bypass), so it has a bound instead of a clocked budget, and its hold checks are cut:
+removal is the synchronizer's job in ``func`` and ``bist``, and the scan protocol's window in ``shift``.
 
 .. list-table:: Partition port budgets, from the mean arrival at the partition's sinks
    :header-rows: 1
@@ -293,13 +295,27 @@ Memory BIST:
 In BIST mode the block ignores the acquisition streams and does not take commands, so the ADC capture block
 may keep streaming. After scan test the SRAM contents are undefined, and a functional reset must follow.
 
+Scan test:
+
+1. Set ``test_mode`` to 1 and keep it there for the whole test. ``rst_n`` then bypasses the synchronizers and
+   drives the reset pin of every register of both levels.
+2. Hold ``rst_n`` high through every shift.
+3. Change ``rst_n`` only while ``clk`` is stopped: at least 20 ns (half the shift period) after the last rising
+   edge of ``clk`` and at least 20 ns before the next, both at the block's pins. A pattern that pulses
+   ``rst_n`` in a capture cycle therefore gives no ``clk`` edge within 20 ns of either change.
+
+Sign-off times the release of ``rst_n`` in ``shift`` against a 20 ns bound from the pin to every reset pin,
+recovery time included, at both levels and in the flat check. It does not time removal in ``shift``: the window
+leaves 20 ns after the last edge, and the block's insertion delay is limited to 5.1 ns (Clock assumption).
+
 
 Scan
 ----
 
 The block uses full scan with mux-D flops. In scan shift ``test_mode`` and ``scan_en`` are 1 and ``clk`` runs at
 25 MHz. ``test_mode`` bypasses the reset synchronizers, so ``rst_n`` controls the flops directly during test,
-and ``scan_en`` opens every clock gate. The SRAMs are on no chain.
+within the window of Reset and mode sequencing (Scan test), and ``scan_en`` opens every clock gate. The SRAMs
+are on no chain.
 
 The capture cycles, with ``scan_en`` at 0, are timed at the same 25 MHz. ``scan_en`` itself is timed in the
 shift mode at both levels with the budget of the other south-edge ports, so it must settle at every scan flop

@@ -25,7 +25,9 @@ Top-level ports
    * - ``rst_n``
      - in
      - 1
-     - reset, active low, asserted asynchronously, released through the synchronizer
+     - reset, active low, asserted asynchronously, released through the synchronizer; in scan test it drives
+       the registers directly and changes only while ``clk`` is stopped (integration notes, Reset and mode
+       sequencing)
    * - ``acqN_data`` (N = 0 to 3)
      - in
      - 32

@@ -536,7 +536,10 @@ stream needs its main beat in cycle ``t + 2 SLOTS - 1``. The slack is therefore 
 
 Views with a ratio of 16.0 or more keep drawing during the readout, and drawing goes before a read-and-clear.
 Each such view reaches a bank at most once in 16 cycles, and a main and a zoom point for one bank take at
-most two consecutive cycles, so a grant is delayed by at most two cycles. ``SLOTS`` is 5 for this reason. The
+most two consecutive cycles, so a grant is delayed by at most two cycles. ``SLOTS`` is 5 for this reason.
+At the start of a channel's turn, word 1 is granted one cycle after word 0, so it would have one cycle of slack
+if the first beat left as soon as word 0 was in its slots. The first beat therefore waits until words 0 and 1
+are both in the slots of all four banks, and every later word has the slack of the table. The
 testbench streams 2,048 beats of a channel in 2,048 cycles with about 14% of the bank cycles taken by
 drawing.
 
@@ -792,7 +795,7 @@ SRAMs at the slow corner (1.08 V, 125 C), whose clock-to-output is up to 7.48 ns
 7.83 ns with the derate, which leaves the capture register at the pins about 0.1 ns at 9.0 ns. Setup
 uncertainty is 0.3 ns, hold uncertainty 0.05 ns, and timing uses a 5% OCV derate on extracted parasitics at the
 slow and fast corners. There are no asynchronous domains. ``rst_n`` is asynchronous and is bounded by a
-``set_max_delay`` into its synchronizer.
+``set_max_delay`` of half the period into its synchronizer, and in ``shift`` into every reset pin.
 
 Insertion delay and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1069,6 +1072,8 @@ the RTL as ``SCAN_CHAINS_CHANNEL`` = 10 and ``SCAN_CHAINS_TOP`` = 4, 44 chains i
 tied low in the RTL and connected by scan insertion.
 
 In ``shift`` the reset synchronizers are bypassed by ``test_mode``, so ``rst_n`` controls the flops directly.
+The scan protocol therefore changes ``rst_n`` only while ``clk`` is stopped, at least half a shift period from
+the last and the next rising edge of ``clk`` (Aflao-RAST integration notes, Reset and mode sequencing).
 In scan capture (``test_mode`` at 1, ``scan_en`` at 0) the block works as in function, except that it leaves
 reset in the cycle in which ``rst_n`` rises.
 The macros are on no chain, and their contents are undefined after scan shift. A functional reset afterwards

@@ -359,7 +359,7 @@ package rast_model_pkg;
       end
       start = position + delay_of(settings, view);
       foreach (open[view][i])
-        if (!open[view][i].cancelled && open[view][i].start >= position) queued++;
+        if (!open[view][i].cancelled && open[view][i].start > position) queued++;
       if (queued >= QUEUE_DEPTH) return REFUSE_QUEUE;
       last = newest(view);
       if (last != null && start < last.stop) return REFUSE_OVERLAP;

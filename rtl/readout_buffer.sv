@@ -33,6 +33,8 @@ module readout_buffer #(
   logic [3:0]  credits;
   logic        credit_held;
   logic        beat_ready;
+  logic        first_beat;
+  logic        first_next;
   logic        send;
   logic        advance;
   logic        last_beat;
@@ -210,18 +212,41 @@ module readout_buffer #(
     end
   end
 
+  // The first beat of a readout waits until word 1 is in the slots of all four banks as well.
+  // Word 1 is granted a cycle after word 0, so without that wait it would have one cycle of slack
+  // at the start instead of the three that a running stream has, and a view point drawn into a
+  // bank at its grant would leave a bubble between the first and second words' beats.
+  assign first_next = start || (first_beat && !send);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_beat <= 1'b0;
+    end else if (start) begin
+      first_beat <= 1'b1;
+    end else if (send) begin
+      first_beat <= 1'b0;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       beat_ready <= 1'b0;
     end else begin
-      beat_ready <= advance ? (ready_following == 4'hf) : (ready_same == 4'hf);
+      beat_ready <= advance ? (ready_following == 4'hf)
+                            : (ready_same == 4'hf) && (!first_next || ready_following == 4'hf);
     end
   end
 
 `ifndef SYNTHESIS
+  logic [3:0] following_full;
+
+  for (genvar b = 0; b < 4; b++) begin : g_following_full
+    assign following_full[b] = |(slot_full[b] & following_slot);
+  end
+
   always_ff @(posedge clk) begin
     if (rst_n && reset_seen) begin
-      assert (beat_ready == (slot_ready == 4'hf))
+      assert (beat_ready == ((slot_ready == 4'hf) && (!first_beat || following_full == 4'hf)))
         else $error("readout_buffer: beat ready flag out of step with the slots");
     end
   end

@@ -961,6 +961,32 @@ module aflao_rast_tb;
     readout();
   endtask
 
+  // channel 0 keeps drawing with both views at 16.0 (main delay 1, zoom delay 16, so that a main and a
+  // zoom point reach one bank in consecutive cycles) while readouts start at each point of its 16-cycle
+  // bank pattern, with ro_ready high: every readout still takes 8,192 cycles
+  task automatic run_readout_drawing();
+    longint origin;
+    int first;
+    power_up();
+    set_waves(WAVE_SINE, 911.3, 100.0, 128, 10);
+    configure(4'h1, make_settings(32'h0010_0000, 32'h0010_0000, 1, 16, 16'h0100, 32));
+    start_triggers(0, 4096, 0);
+    origin = cycle;
+    wait_cycles(1500);
+    first = model.readout_cycles.size();
+    for (int phase = 0; phase < 16; phase++) begin
+      wait_cycles(int'((phase - (cycle - origin) % 16 + 32) % 16));
+      readout();
+    end
+    for (int i = first; i < model.readout_cycles.size(); i++)
+      if (model.readout_cycles[i] > BEATS)
+        fail($sformatf("readout %0d took %0d cycles with channel 0 drawing at 16.0", i - first, model.readout_cycles[i]));
+    if (model.readout_cycles.size() - first != 16) fail("readouts with channel 0 drawing not all measured");
+    stop_triggers();
+    wait_idle();
+    readout();
+  endtask
+
   task automatic run_pipeline();
     power_up();
     set_waves(WAVE_FLAT, 100.0, 0.0, 100, 0);
@@ -1552,6 +1578,7 @@ module aflao_rast_tb;
       "merge": run_merge();
       "backpressure": run_backpressure();
       "slow_timebase": run_slow_timebase();
+      "readout_drawing": run_readout_drawing();
       "pipeline": run_pipeline();
       "random": run_random();
       "status_clear": run_status_clear();
