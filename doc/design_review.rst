@@ -190,7 +190,7 @@ specification unless it says otherwise.
      - Zoom delay 1,024 at ratio 2.0 with triggers 512 samples apart: one pending slot refused every other
        trigger, so zoom drew one column per cycle on average while the per-sweep figure showed 2.0.
      - serious
-     - A queue of four starts per view, which keeps full rate for delays up to 2,047 samples.
+     - A queue of four starts per view, which keeps full rate for delays up to 2,048 samples.
      - ``test=arming`` (delays longer than a sweep)
    * - S6
      - Port B wrote zeros only going up and ones only going down, so a port B write of 1 at ``x`` that sets

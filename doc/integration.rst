@@ -1,7 +1,7 @@
 Aflao-RAST integration notes
 ============================
 
-Aflao-RAST is delivered as one hard block, ``aflao_rast``, of about 4.4 by 2.8 mm in IHP SG13G2, with the
+Aflao-RAST is delivered as one hard block, ``aflao_rast``, of 4,500.28 by 2,927.44 um (13,174,300 um2) in IHP SG13G2, with the
 four ``rast_channel`` partitions merged into its GDS. It takes the four acquisition streams from the ADC capture
 block on its west edge, talks to the display memory controller on its east edge, and has its test and status
 ports on its south edge. The clock enters at the southwest corner, beside the ADC capture block that shares the
@@ -330,7 +330,8 @@ Memory BIST use
 ---------------
 
 BIST runs March C- on both ports of all sixteen SRAMs in parallel. A run takes 10,263 cycles from the first
-edge at which ``rst_n`` and ``mbist_start`` are both high to ``mbist_done``.
+edge at which ``rst_n`` and ``mbist_start`` are both high to ``mbist_done`` when ``mbist_start`` is high as
+``rst_n`` rises, 10,262 when it rises one cycle later, and 10,261 when it rises later still.
 ``mbist_fail[N]`` names the failing partition and ``mbist_macro[2N+1:2N]`` the lowest-numbered failing bank in
 it. ``mbist_done`` and the results stay until the next reset. The run is started once per reset. Nothing is
 added on the functional SRAM paths beyond each macro's own BIST multiplexer.

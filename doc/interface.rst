@@ -360,7 +360,8 @@ reset and ``mbist_start`` is high, and it runs once per reset. The host raises `
 after ``rst_n`` rises and holds it until ``mbist_done`` is high. A pulse that ends while the block is still in
 reset is lost. ``mbist_start`` is ignored in function mode. The bench figure ``mbist_cycles`` counts the cycles
 from the first edge at which both ``rst_n`` and ``mbist_start`` are high to the first edge at which
-``mbist_done`` is high. The specification's limit is 11,000.
+``mbist_done`` is high. It is 10,263 cycles when ``mbist_start`` is high as ``rst_n`` rises, 10,262 when it
+rises one cycle later, and 10,261 when it rises later still. The specification's limit is 11,000.
 
 Functional use after BIST needs a reset with ``mbist_mode`` at 0, which runs the post-reset clear.
 
@@ -492,6 +493,12 @@ outputs come from registers. ``test_mode``, ``scan_en`` and ``mbist_mode`` are s
      - 1
      - post-reset clear finished
 
+Inside the partition a trigger sampled on ``smp_trig`` at edge ``e`` is judged with ``rd_hold`` as sampled at
+edge ``e + 2``, and is refused for a COMMIT write sampled on ``cfg_we`` at edge ``e + 1`` or earlier until the
+switch. The switch, the cancel of queued starts and the first beat keep the windows of the specification's
+Latency bounds, counted from the edge at which ``cfg_we``, ``rd_hold``, ``rd_req`` or the first ``rd_credit`` is
+sampled and from the entry of samples at ``smp_data``.
+
 Readout protocol
 ~~~~~~~~~~~~~~~~
 
@@ -557,7 +564,8 @@ inside such a window the order is free.
        at all.
    * - READOUT during a readout
      - remembered as one pending request, and further requests merge into it. The pending readout starts after
-       the current one's ``ro_last`` transfers.
+       the current one's ``ro_last`` transfers. A READOUT that ends at the edge at which ``ro_last`` transfers is
+       a request of its own, so a pending readout is then followed by one more.
    * - WRITE or COMMIT during a readout
      - accepted. A commit completes once both views of the channel are idle and drained.
    * - CLEAR during a readout, or with a readout request pending

@@ -195,10 +195,10 @@ Each view keeps, besides its running sweep, a queue of up to four pending starts
 * the view's queue holds fewer than four starts
 * ``S`` is at or after ``last_end``, or the view has no sweep
 
-The two views decide independently. A queued start begins when its position arrives, and since ``S`` is never
-before ``last_end``, the sweeps of one view never overlap. A trigger is checked against the queue after every
-queued start at a position before the trigger's own sample has begun. A start at the same position as the
-trigger, or later, still counts as queued.
+The two views decide independently. Both judge a trigger in the same cycle, with the same commit state and
+hold. A queued start begins when its position arrives, and since ``S`` is never before ``last_end``, the sweeps
+of one view never overlap. A trigger is checked against the queue after every queued start at or before the
+trigger's own sample has begun. A later start still counts as queued.
 
 ``zoom_off`` is meant for a display that hides the zoom window. Such a display needs no zoom plane, and its
 readout must not carry stale zoom hits. The main view is not affected. Because the bit reaches the active set
@@ -214,11 +214,11 @@ Delay bound for full rate
 At ratio 2.0 a sweep covers 512 samples. With triggers every 512 samples, ``T(i) = T(0) + 512 i``, the sweeps
 of a view lie back to back (``E(i) = S(i+1)``), so every trigger meets the ``last_end`` rule and only the queue
 can refuse it. When trigger ``i`` is checked, the start of trigger ``i - k`` lies at
-``T(i) - 512 k + D``, and it is still queued when that position is at or after ``T(i)``, that is, when
-``512 k <= D``. For ``D <= 2,047`` this holds for ``k = 1, 2, 3`` only, so three starts are queued and
-trigger ``i`` is accepted as the fourth. At ``D = 2,048`` the start of trigger ``i - 4`` falls on ``T(i)``,
-the queue is full and every fifth trigger is refused. Both views therefore draw two columns per cycle, at any
-trigger index, for delays up to 2,047 samples. Larger delays are legal, but triggers are then refused while
+``T(i) - 512 k + D``, and it is still queued when that position is after ``T(i)``, that is, when
+``512 k < D``. For ``D <= 2,048`` this holds for ``k = 1, 2, 3`` at most, so at most three starts are queued
+and trigger ``i`` is accepted. At ``D = 2,049`` the start of trigger ``i - 4`` falls after ``T(i)``, the queue
+is full and every fifth trigger is refused. Both views therefore draw two columns per cycle, at any trigger
+index, for delays up to 2,048 samples, and triggers are refused from 2,049 on. Larger delays are legal, but triggers are then refused while
 the queue is full and the drawing rate falls.
 
 Outputs to the rest of the partition
@@ -461,7 +461,9 @@ ratio is below 16.0, a held channel refuses triggers and cancels queued starts t
 sweeps finish. Views with a ratio of 16.0 or more keep drawing and accepting triggers. Such a view ends a
 column every ``R/4 >= 4`` cycles and reaches a given bank every ``R >= 16`` cycles, so it takes at most 1/16 of
 a bank's cycles. Its hits land in the current readout or in the next one, depending on whether they are
-issued before or after the read-and-clear of their word, and each is counted once.
+issued before or after the read-and-clear of their word, and each is counted once. A hit is in this readout
+when the last sample that its point needs entered 64 cycles or more before the readout started, and in the next
+when that sample enters after its word's main beat has left.
 
 The hold on channel ``k`` is dropped when the last beat of channel ``k`` transfers on ``ro_data``. If another
 readout is pending, it starts after ``ro_last`` and raises all holds again.
@@ -660,6 +662,9 @@ reaches the fail bits six edges after its operation slot, so the drain has ten c
 
 The specification's limit is 11,000 cycles, counted as the bench figure ``mbist_cycles`` defined in the
 interface specification, which leaves 737 cycles of margin. The testbench measures 10,263 (``test=bist``).
+The top's reset synchronizer counts only when ``mbist_start`` is already high as ``rst_n`` rises: a run takes
+10,263 cycles when ``mbist_start`` is high as ``rst_n`` rises, 10,262 when it rises one cycle later, and 10,261
+when it rises later still.
 
 The controller broadcasts a registered bus to the four partitions (see the interface specification). In each
 partition the bus passes the partition's input register, and the collar of each bank registers it again next
@@ -737,34 +742,40 @@ at the edge at which it transfers on ``ro``. Between the two sides of each windo
    :widths: 34 8 29 29
 
    * - Event at edge ``t``
-     - ``W``
-     - Triggers entering before ``t``
-     - Triggers entering after ``t + W``
+     - Free window
+     - Triggers entering before it
+     - Triggers entering after it
    * - a COMMIT for channel N ends
-     - 24
+     - ``t`` to ``t + 24``
      - handled without ``commit_pending``
      - handled with ``commit_pending`` set, so refused
    * - a READOUT ends and starts a readout at once
-     - 24
+     - ``t - 1`` to ``t + 24``
      - not held
      - held
    * - the last beat of channel N leaves, with no readout pending
-     - 24
+     - ``t - 3`` to ``t + 24``
      - held
      - not held
+   * - the last beat of a readout leaves, with a readout pending
+     - ``t - 3`` to ``t + 24``
+     - not held on channels 0 to 2, held on channel 3
+     - held
    * - with a commit pending, the later of the COMMIT's end and the entry of the last sample of the last old
        sweep of channel N
-     - 64
+     - ``t`` to ``t + 64``
      - refused, if they enter after the first row's window
      - accepted under the usual rules, with the new settings
 
 The last sample of a zoom sweep includes the taps after its last column start. Every sweep accepted before the
-commit took hold counts as old. In the free window of the last row a trigger is either refused or handled with
+commit took hold counts as old. A queued start that a readout hold cancels counts as an old sweep whose last
+sample enters at ``t + 24``, ``t`` being the edge at which that readout started. In the free window of the last row a trigger is either refused or handled with
 the new settings, never with the old ones.
 
 A queued start meets the hold of a readout in a window of its own, because ``window_control`` takes a sweep
 start a few cycles behind the trigger decision for the same word. For a READOUT that ends at edge ``t`` and
-starts a readout at once, a queued start of a view with a ratio below 16.0 begins, and its sweep is drawn in
+starts a readout at once, and for the last beat of a readout that leaves at ``t`` with a readout pending, a
+queued start of a view with a ratio below 16.0 begins, and its sweep is drawn in
 full, when the sample at ``S`` enters before ``t - 8``. It is cancelled when that sample enters after
 ``t + 24``. In between, the sweep is either drawn in full or not at all.
 
@@ -773,9 +784,9 @@ end and the entry of the last sample of every held view of channel 0. After a re
 ``cmd_ready`` rises within 1,100 cycles after ``rst_n`` rises (the clear of 1,024 cycles, both synchronizers
 and the pipeline).
 
-To meet the first three rows, the path from the command or readout event to the trigger decision in
-``window_control`` is no shorter than the trigger's own path from ``acqN`` and at most 24 cycles longer. The
-hold drop is timed the same way from the beat's transfer on ``ro``.
+The windows start where they do because a COMMIT reaches the trigger decision in ``window_control`` as a
+trigger entering at the same edge does, a READOUT's hold one edge sooner and the hold drop three edges
+sooner.
 
 Two timings of the command link are exact. After a READOUT or a CLEAR that ends at edge ``t``, no word is taken
 at ``t + 1`` and ``cmd_ready`` is high again for ``t + 2``. ``stat_cmd_error`` takes the outcome of a packet
@@ -887,8 +898,9 @@ the estimated 0.32 mm2 of standard cells the core area is
 
 ``(320,000 + 4 x 264,167) / 0.52 = 2,647,440 um2``
 
-which gives a core of about 1,993 by 1,329 um (width ``sqrt(1.5 x area)``). The outline is recomputed from the
-measured cell area at the first synthesis and snapped to the 0.48 um site and 3.78 um row grid.
+which gives a core of about 1,993 by 1,329 um (width ``sqrt(1.5 x area)``). The outline was sized from the
+measured cell area at the first synthesis, snapped to the 0.48 um site and 3.78 um row grid, and frozen at a die
+of 2,072.64 by 1,391.04 um.
 
 In the master orientation the partition pins are on the east edge. The four macros (685.49 by 385.37 um, pins
 on one long edge) sit in a 2 x 2 block flush with the west core edge, 1,371 um wide:
@@ -918,8 +930,8 @@ on one long edge) sit in a 2 x 2 block flush with the west core edge, 1,371 um w
      - north
 
 The two rows are flush with the north and south core edges, so the four pin fields face a middle band of
-1,375.92 - 2 x 385.37 = about 605 um in the core derived from the synthesized area (2,056.32 by 1,375.92 um,
-die 2,071.68 by 1,391.04 um). This band holds the bank pipelines, the BIST collars and the hold delay
+1,375.92 - 2 x 385.37 = about 605 um in the frozen core (2,057.28 by 1,375.92 um, die 2,072.64 by
+1,391.04 um). This band holds the bank pipelines, the BIST collars and the hold delay
 cells right at the pins. The east region, about 620 um wide less the macro halos, holds the window control,
 decimator, interpolator, rasterizer and arbiter next to the partition pins.
 
@@ -958,10 +970,10 @@ The spine runs the full height, 250 to 300 um wide, and holds all top logic and 
 At 275 um it offers about 0.77 mm2 for about 0.24 mm2 of top cells. The plain channels between the northwest
 and southwest and between the northeast and southeast partitions are at most 50 um wide and hold repeaters
 only. The west and east edge margins are about 40 um for pin escape routes, and the north and south margins
-about 50 um as extra horizontal routing corridors. With the partition die of 2,071.68 by 1,391.04 um from the
-first synthesis, a spine of 275 um and channels of 45.36 um (a whole number of rows), the die is
-2 x 2,071.68 + 275 + 2 x 40 = 4,498.36 um wide and 2 x 1,391.04 + 45.36 + 2 x 50 = 2,927.44 um tall, about 4.5
-by 2.9 mm. The outline is fixed from RTL freeze on.
+about 50 um as extra horizontal routing corridors. With the frozen partition die of 2,072.64 by 1,391.04 um, a
+spine of 275 um and channels of 45.36 um (a whole number of rows), the die is
+2 x 2,072.64 + 275 + 2 x 40 = 4,500.28 um wide and 2 x 1,391.04 + 45.36 + 2 x 50 = 2,927.44 um tall
+(13,174,300 um2). The outline is fixed from RTL freeze on.
 
 Pins and corridors
 ~~~~~~~~~~~~~~~~~~
