@@ -231,33 +231,47 @@ and hold check on an arc through a partition pin.
      - Hold
    * - slow
      - 0.40 ns
-     - 0.30 ns
+     - 0.35 ns
    * - typical
      - 0.25 ns
      - 0.20 ns
    * - fast
-     - 0.15 ns
+     - 0.20 ns
      - 0.15 ns
 
-The margins come from the release 1.6 closing build at 9b55547, read path by path with
-scripts/boundary_paths.sh: for each group of partition pins, the worst path of the top's sign-off session
-on the views against the same group's worst in the flat check, in ``func`` and, for hold, ``shift``. Into
-the partitions the difference is split into the derate on the partition's clock tree, the derate on its
-data path from the pin to the register, the top's side and the rest. Flat minus sign-off reached -0.374 /
--0.218 / -0.131 ns on setup (``rd_credit``) and -0.266 / -0.157 / -0.096 ns on hold (``mbist_a_op`` and
-``mbist_a_addr``). The two derates take 0.17 to 0.21 ns at the slow corner. The rest comes from the context
-in which the views are written: each arc counts the partition's clk port net and the ``sg13g2_buf_4``
-driving cell that the constraints put on the data inputs, and the slews at the first cells inside, which
-are slower in the top than in that context. It reaches 0.21 ns on setup and is under 0.03 ns on hold for
-the two worst groups. Out of the partitions the difference is at most 0.037 / 0.032 / 0.034 ns on setup and
-0.037 / 0.032 / 0.028 ns on hold. Each margin covers the largest difference at its corner, rounded up to
-0.05 ns. The fast hold margin stays at release 1.5's 0.15 ns, above the 0.10 ns that the rounding gives.
-Release 1.6 was handed off with setup margins of 0.20 / 0.15 / 0.10 ns, derived from an estimate of the two
-derates, which the readout and acquisition inputs exceed. Read the same way on the release 1.7 closing build at
-38ac571 in ``func`` (``make boundary-paths``), flat minus sign-off reached -0.389 / -0.227 / -0.139 ns on setup
-(``rd_credit``) and -0.257 / -0.152 / -0.090 ns on hold into the partitions, and at most 0.049 ns on setup out of
-them, inside the margins. ``bist``, read at its slow and fast corners, gives the same worst groups and figures
-(runs/r41_open_items.rst). ``make boundary-paths`` judges each corner's largest difference against the margins
+The margins are read path by path with scripts/boundary_paths.sh: for each group of partition pins, the worst
+path of the top's sign-off session on the views against the same group's worst in the flat check. Into the
+partitions the difference is split into the derate on the partition's clock tree, the derate on its data path
+from the pin to the register, the top's side and the rest. The two derates take 0.17 to 0.22 ns at the slow
+corner. The rest comes from the context in which the views are written: each arc counts the partition's clk
+port net and the ``sg13g2_buf_4`` driving cell that the constraints put on the data inputs, and the slews at
+the first cells inside, which are slower in the top than in that context. Each margin covers the largest
+difference at its corner in any release built since 1.6, rounded up to 0.05 ns, and the fast hold margin stays
+at 0.15 ns.
+
+.. list-table:: Flat minus sign-off on partition arcs, largest difference, slow / typical / fast (ns)
+   :header-rows: 1
+
+   * - Build
+     - Setup into
+     - Hold into
+     - Setup out of
+   * - release 1.6, 9b55547
+     - -0.374 / -0.218 / -0.131 (``rd_credit``)
+     - -0.266 / -0.157 / -0.096
+     - at most 0.037
+   * - release 1.7, 38ac571
+     - -0.389 / -0.227 / -0.139 (``rd_credit``)
+     - -0.257 / -0.152 / -0.090
+     - at most 0.049
+   * - release 1.8, ff65c1e
+     - -0.388 / -0.219 / -0.152 (``rd_credit``, fast ``scan_in``)
+     - -0.322 / -0.185 / -0.113 (``mbist_b_exp``)
+     - at most 0.058
+
+Release 1.8's slow hold and fast setup differences exceed release 1.7's margins of 0.30 and 0.15 ns, so those
+two margins became 0.35 and 0.20 ns. ``bist``, read at its slow and fast corners, gives the same worst groups
+and figures as ``func`` (runs/r41_open_items.rst, runs/r44_closing_build.rst). ``make boundary-paths`` judges each corner's largest difference against the margins
 above, and ``make signoff`` runs it.
 
 The views cannot carry the derate themselves, because ``write_timing_model`` writes the same arcs with and

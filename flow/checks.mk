@@ -70,13 +70,11 @@ checks:
 	: >$(CHECKS_OUT)/summary.txt
 	@failed=0; \
 	for mode in func bist shift; do \
-	  for corner in slow fast; do \
+	  for corner in slow typ fast; do \
 	    $(call check_step,flat_timing.$$mode.$$corner,$(flat_inputs) FLAT_REPORTS=$(CHECKS_OUT)/flat_timing \
 	      FLAT_CORNERS=$$corner scripts/flat_timing.sh $$mode,$(flat_summary)) \
 	  done; \
 	done; \
-	$(call check_step,flat_timing.func.typ,$(flat_inputs) FLAT_REPORTS=$(CHECKS_OUT)/flat_timing \
-	  FLAT_CORNERS=typ scripts/flat_timing.sh func,$(flat_summary)) \
 	$(call check_step,view_clock.slow,$(call view_command,slow,$(CHECKS_VIEW_DIR),slow_1p08V_125C),$(view_summary)) \
 	$(call check_step,view_clock.typ,$(call view_command,typ,$(CHECKS_VIEW_DIR),typ_1p20V_25C),$(view_summary)) \
 	$(call check_step,view_clock.fast,$(call view_command,fast,$(CHECKS_VIEW_DIR),fast_1p32V_m40C),$(view_summary)) \

@@ -29,8 +29,8 @@ fi
 
 declare -A extraction=([slow]=slow_1p08V_125C [typ]=typ_1p20V_25C [fast]=fast_1p32V_m40C)
 # margins on partition arcs in ns, integration notes (Margin on partition arcs)
-declare -A hold_margin=([slow]=0.30 [typ]=0.20 [fast]=0.15)
-declare -A setup_margin=([slow]=0.40 [typ]=0.25 [fast]=0.15)
+declare -A hold_margin=([slow]=0.35 [typ]=0.20 [fast]=0.15)
+declare -A setup_margin=([slow]=0.40 [typ]=0.25 [fast]=0.20)
 
 status=0
 for corner in $corners; do
