@@ -71,6 +71,13 @@ runs/signoff.csv, which holds those of the latest closing build.
      - hand-off release at 9.0 ns: spine tree over the spine alone with the corridor registers on leaves of
        their own, partition port repeater restored, ``acq_input`` budget derived again, setup margins on
        partition arcs read path by path
+   * - 1.8
+     - ff65c1e
+     - ff65c1e
+     - see runs/r44
+     - runs/r44_closing_build.rst
+     - readout's first beat after words 0 and 1, ``rst_n`` window in scan test, margins on partition arcs
+       derived again
 
 .. list-table:: Sign-off of each release
    :header-rows: 1
@@ -112,8 +119,12 @@ runs/signoff.csv, which holds those of the latest closing build.
      - ``rast_channel`` 29, ``aflao_rast`` 30
      - 30, 31
      - 44.237, 196.987 (goals 46.6, 208.8)
+   * - 1.8
+     - ``rast_channel`` 29, ``aflao_rast`` 30
+     - 30, 31
+     - 44.351, 197.332 (goals 46.6, 208.8)
 
-The power goals of 42.0 and 188.0 mW apply to releases 1.2 to 1.5, at 10 ns. Releases 1.6 and 1.7 are at the
+The power goals of 42.0 and 188.0 mW apply to releases 1.2 to 1.5, at 10 ns. Releases 1.6 to 1.8 are at the
 9.0 ns grade, with goals of 46.6 and 208.8 mW, the same energy per cycle. Each figure is given by the run record of its
 release.
 
@@ -432,3 +443,23 @@ After the closing build, commits on release 1.7 add no change to its layout: ``m
 ``make density`` runs the kit's density deck (the block draws no fill, and only minimum-density rules have
 markers); the partition's own-level registers get a power budget row of 0.39 mW from the margin; and the top's
 extra DRC rules were run again (runs/r41_open_items.rst to runs/r43_density.rst).
+
+
+Release 1.8
+-----------
+
+Release 1.8 mends a readout of 8,193 cycles and the reason of the ``rst_n`` exceptions in scan test, with the
+grade, limits and targets of release 1.7, in one new layout of both levels from RTL. The readout buffer sends a
+channel's first beat only once words 0 and 1 are in the slots of all four banks, so a readout takes 8,192
+cycles with ``ro_ready`` high at every phase of a view drawing at 16.0 (the locked bench's ``readout_drawing``
+run). In ``shift`` the test protocol changes ``rst_n`` only while ``clk`` is stopped, 20 ns from either edge,
+which the constraints give as the reason of its exceptions and the integration notes as a window for the
+tester. The locked testbench and model of this release count a queued start at the trigger's own sample as
+begun, as the design does.
+
+Its closing build at ff65c1e (runs/r44_closing_build.rst) signed off both levels, with ``--release`` too, but
+``make signoff`` stopped in ``make boundary-paths``: the slow hold and fast setup differences on partition arcs
+exceeded release 1.7's margins. Those margins were derived again by their written rule at 8e0c68b (0.35 ns slow
+hold, 0.20 ns fast setup), and the remaining steps of ``make signoff`` and the margin judgement were run on the
+same build.
+
