@@ -10,61 +10,58 @@ SG13G2 with OpenROAD-flow-scripts, as the top level `aflao_rast` with one harden
 placed four times. Each partition holds four 1024x32 two-port SRAMs, one
 per bank, with memory BIST and full scan.
 
-![Routed aflao_rast, release 1.7, four partitions: SRAMs grey, cells by unit](runs/pictures/aflao_rast_merged.png)
+![Routed aflao_rast, release 1.8, four partitions: SRAMs grey, cells by unit](runs/pictures/aflao_rast_merged.png)
 
 Status
 ------
 
-Release 1.7, the hand-off release at the 9.0 ns grade (111.1 MHz in `func` and `bist`, 40 ns in `shift`), is
-signed off. One uninterrupted `make -j2 signoff FLOW_CORES=8` in a fresh clone of 38ac571 ended with
-`SIGNOFF PASS` on both levels and both power goals met, and `signoff run --release` passed after it
-(runs/r40_closing_build.rst), after the changes of runs/r36 to r39. Later commits add records, documents, margin
-judgements on partition arcs and the density deck (runs/r41 to r43).
-CI (`bash .ci/run`) passed at 61011ff, fresh clone, empty HOME: 10 passed, 0 failed.
+Release 1.8 (9.0 ns grade: 111.1 MHz in `func` and `bist`, 40 ns in `shift`) mends a readout of 8,193 cycles
+while channel 0 draws at 16.0 and gives `rst_n` a window in scan test. Both levels were built again from RTL.
+`make -j2 signoff FLOW_CORES=8` in a fresh clone of ff65c1e gave `SIGNOFF PASS` on both levels, both power
+goals met, and `--release` and `signoff lock` passed, but it stopped in `make boundary-paths` against release
+1.7's margins on partition arcs. Those margins were derived again by their rule (8e0c68b), and the remaining
+steps passed on that build (runs/r44_closing_build.rst). A second closing build at 9cabfe1 is running.
+CI (`bash .ci/run`) passed at 61011ff (release 1.7).
 
-Slacks are slow / typical / fast, worst of the three modes.
+Slacks are slow / typical / fast, worst of the three modes. Figures from the closing build of ff65c1e.
 
-| target | required | release 1.7 | release 1.6 |
+| target | required | release 1.8 | release 1.7 |
 |---|---|---|---|
-| workload power, typical corner (`power_mw`) | at most 46.6, 208.8 | 44.237, 196.987 | 44.368, 198.284 |
-| clock network power (`clock_power_mw`) | at most 11.65, 7.21 | 11.106, 6.680 | 11.095, **7.425** |
-| `acq_input` power | at most 2.72 (1.6: 2.44) | 2.559 | 2.567 |
-| testbench on RTL | all pass | 12 runs pass, with the 4 `zoom_off` tests | same |
+| workload power, typical (`power_mw`) | at most 46.6, 208.8 | 44.351, 197.332 | 44.237, 196.987 |
+| clock network power (`clock_power_mw`) | at most 11.65, 7.21 | 11.171, 6.608 | 11.106, 6.680 |
+| `acq_input` power | at most 2.72 | 2.451 | 2.559 |
+| testbench on RTL | all pass | 12 runs pass, with `readout_drawing` | 12 runs |
 | columns per cycle, dropped samples, readout, BIST cycles | 2.0, 0, 8,192, at most 11,000 | 2.0, 0, 8,192, 10,263 on RTL and routed netlists | same |
-| mutants | 85% of 30, 70% of 20 | partition 90% and 85%, top 90% and 90% | same |
-| setup, sign-off | no violation | partition +0.151 / +1.425 / +2.052, top +0.122 / +1.259 / +1.902 ns | +0.118 / +1.389 / +2.026, +0.169 / +1.300 / +1.926 |
-| hold, sign-off | no violation | partition +0.328 / +0.191 / +0.088, top +0.448 / +0.265 / +0.150 ns | +0.311 / +0.187 / +0.076, +0.451 / +0.265 / +0.150 |
-| flat timing across both levels | no violation | setup +0.100 / +1.222 / +1.875, hold +0.328 / +0.191 / +0.095 ns | +0.131 / +1.266 / +1.892, +0.339 / +0.187 / +0.094 |
-| clock insertion / skew, both levels | 5.1 / 0.6 ns | 3.786 / 0.271 ns (slow), skew 0.181 / 0.136 ns | 3.782 / 0.388, 0.282 / 0.216 |
-| top's own skew (`clock_skew_ns`) | 0.6 ns | 0.128 ns | 0.232 |
-| spine against partition registers | 0.15 ns | 0.027 / 0.042 / 0.035 ns | 0.032 / 0.055 / 0.048 |
-| views' clock tree paths against OpenSTA | within 20 ps | 0.000 ns, each corner | same |
-| spare islands complete, reach | every island, 150 um | 55 and 29 islands, 137.7 and 138.8 um | same |
-| hold buffers | under 10% of cell area | 5.50% partition, 1.17% top, 5.06% design | 7.21%, 1.03%, 6.59% |
+| mutants | 85% of 30, 70% of 20 | partition 90% and 80%, top 90% and 95% | 90% and 85%, 90% and 90% |
+| setup, sign-off | no violation | partition +0.139 / +1.392 / +2.028, top +0.153 / +1.375 / +1.992 ns | +0.151 / +1.425 / +2.052, +0.122 / +1.259 / +1.902 |
+| hold, sign-off | no violation | partition +0.314 / +0.187 / +0.075, top +0.450 / +0.264 / +0.150 ns | +0.328 / +0.191 / +0.088, +0.448 / +0.265 / +0.150 |
+| flat timing across both levels | no violation | setup +0.138 / +1.308 / +1.935, hold +0.315 / +0.187 / +0.101 ns | +0.100 / +1.222 / +1.875, +0.328 / +0.191 / +0.095 |
+| clock insertion / skew, flat | 5.1 / 0.6 ns | 3.824 / 0.295 ns (slow) | 3.786 / 0.271 |
+| top's own skew (`clock_skew_ns`) | 0.6 ns | 0.095 ns | 0.128 |
+| hold buffers | under 10% of cell area | 5.44% partition, 1.13% top, 5.01% design | 5.50%, 1.17%, 5.06% |
 | scan chains | at most 500 flops, within 10% | 10 of 472 to 473 and 44 of 472 to 493, shift through all | same |
-| outlines, IR drop | 2,890,000 and 13,180,000 um2, 1.5% | 2,883,125 and 13,174,300 um2, 0.046% and 0.097% | same, 0.046% and 0.098% |
+| outlines, IR drop | 2,890,000 and 13,180,000 um2, 1.5% | 2,883,125 and 13,174,300 um2, 0.045% and 0.116% | same, 0.046% and 0.097% |
 | DRC, LVS, antenna, strict antenna deck | clean | clean | clean |
-| four-state check, floorplan check | pass | pass | pass |
+| four-state check, floorplan check, mode proofs | pass | pass | pass |
 
 Open:
 
-* The kit's extra DRC rules run outside sign-off (`make drc-extra`). On this release's GDS the partition has no
-  marker (3 h 15 min). The top's maximal deck, flat on one thread as sign-off runs it, has not ended in any run
-  (at most 3 h 12 min; a probe ended one run), so the top's extra rules are not judged
-  (runs/r42_top_extra_rules.rst).
-* The views cannot carry the 5% derate: the top's sign-off is up to 0.39 ns (setup) and 0.26 ns (hold) more
+* The kit's extra DRC rules run outside sign-off (`make drc-extra`). On release 1.7's GDS the partition had no
+  marker; on 1.8's its run had not ended at this commit. The top's maximal deck has not ended in any run (at
+  most 3 h 53 min), so the top's extra rules are not judged (runs/r42_top_extra_rules.rst).
+* The views cannot carry the 5% derate: the top's sign-off is up to 0.39 ns (setup) and 0.33 ns (hold) more
   optimistic into the partitions than the flat check. doc/integration.rst (Margin on partition arcs) gives
-  0.40 / 0.25 / 0.15 ns on setup and 0.30 / 0.20 / 0.15 ns on hold, against which `make boundary-paths` judges
-  `func` and `bist`.
+  0.40 / 0.25 / 0.20 ns on setup and 0.35 / 0.20 / 0.15 ns on hold, which `make boundary-paths` judges.
+* Partition mutant 108 survives the locked bench; top 107 for the reason in runs/r31_liberty_rebuild.rst.
 * The two `acq_input` stages of each route sit together near the partition pins, where the specification puts
   the first at the corridor's end (runs/r38_acq_input_power.rst).
-* The block draws no fill: Activ, Metal1 to Metal5 and both top metals lie under the kit's minimum densities
-  (runs/r43_density.rst). Static IR drop from real supply pads is judged by no run.
-* Dummy loads left at `buf_16` beside `buf_4` clock leaves cost 1.86 mW; not changed in this layout
-  (runs/r41_open_items.rst).
-* Sign-off's power treats the tied SRAM enables (`A_MEN` and `A_REN`, `B_MEN` and `B_WEN`) as independent; a
-  power plan should take the larger figure of doc/integration.rst (Power).
-* Top mutant 106 survives the locked bench, for the reason in runs/r31_liberty_rebuild.rst.
+* No fill is drawn (minimum densities unmet, runs/r43_density.rst); IR drop from real supply pads is not run.
+* Dummy loads at `buf_16` beside `buf_4` clock leaves cost 1.86 mW (runs/r41_open_items.rst).
+* Sign-off's power treats the tied SRAM enables as independent; use the larger figure of doc/integration.rst
+  (Power).
+
+flow/common/metal_eco.tcl, the metal-only ECO method, is outside the build and CI; it runs at c7e2f96
+(release 1.4, runs/r29_zoom_off_eco.rst).
 
 Documents
 ---------
