@@ -753,3 +753,27 @@ before the clock tree. Area is standard-cell area without macros. A dash means t
      - -
      - -
      - r41_open_items
+   * - release 1.8 closing build (one run, 2 h 2 min, stopped in ``boundary-paths``)
+     - ``rast_channel``
+     - ff65c1e
+     - sign-off at 9.0 ns, ``--release``; readout's first beat after words 0 and 1; power 44.351 mW, clock
+       network 11.171 mW
+     - +0.139
+     - 0
+     - +0.075
+     - 0
+     - clean
+     - 584,171
+     - r44_closing_build
+   * - release 1.8 closing build (one run, 2 h 2 min, stopped in ``boundary-paths``)
+     - ``aflao_rast``
+     - ff65c1e
+     - sign-off at 9.0 ns, ``--release``; flat setup +0.138 / +1.308 / +1.935 and hold +0.315 / +0.187 /
+       +0.101 ns; slow hold difference on partition arcs 0.322 ns over the 0.30 ns margin
+     - +0.153
+     - 0
+     - +0.150
+     - 0
+     - clean
+     - 268,633
+     - r44_closing_build
