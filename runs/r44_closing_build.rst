@@ -135,8 +135,49 @@ depth, so no bench run can tell the mutant apart (see tests/cases/mutant_proofs,
 ``stat_overflow[0]`` stuck at 0, stands on p110's proof that the arbiter queue never overflows, as top
 survivor 18 of the release 1.5 draw did. Top 107 keeps the reason of runs/r31_liberty_rebuild.rst.
 
+Second closing build
+--------------------
+
+``make -j2 signoff FLOW_CORES=8`` ran again in a fresh clone of 9cabfe1, whose flow, RTL and constraints equal
+ff65c1e's, from 2026-12-26 00:10:36 UTC. Both levels' routed databases and netlists came out identical to the
+first build's (SHA-1 of ``6_final.odb`` and ``6_final.v`` of the second ECO round), and every sign-off figure
+but the bench's run time is equal. Both levels ended in ``SIGNOFF PASS`` again, and the flat check passed in
+``func``, ``bist`` and ``shift`` at all three corners:
+
+.. list-table:: Flat check, second closing build (ns)
+   :header-rows: 1
+
+   * - mode
+     - setup, slow / typical / fast
+     - hold, slow / typical / fast
+   * - ``func``, ``bist``
+     - +0.138 / +1.308 / +1.935
+     - +0.315 / +0.187 / +0.101
+   * - ``shift``
+     - +11.975 / +15.736 / +17.352
+     - +0.315 / +0.187 / +0.101
+
+SECOND_BUILD_END
+
+Density
+-------
+
+``make density`` on this build's hand-off GDS: both levels ``DENSITY PASS`` with markers on minimum densities
+only, which the chip's fill must meet (partition 71, top 313 with the partitions merged, against 71 and 315 in
+release 1.7), and no maximum, LBE or slit marker.
+
 Not run or not judged
 ---------------------
 
 The kit's extra DRC rules on the top's GDS were not run on this build. The partition's were started after
-sign-off (``make drc-extra-rast_channel``); their result is given in the README when they end.
+sign-off (``make drc-extra-rast_channel``, 23:39:41); their result is given in the README when they end.
+
+Mutant 108 has no committed proof, and its harnesses are not committed. Three were given to ``abc pdr``, none
+decided within its hour: two copies of the readout buffer (design and mutant) on four bank pipelines, with
+drawing abstracted as bank cycles taken before a read-and-clear, at most two of each bank's in any 16 while a
+readout is active; the same two copies on the write arbiter with each view reaching a bank at most once in 16
+cycles during a readout; and one copy on one bank pipeline, the other banks' returns free, for two properties
+(outside a readout bank 0's slots are empty, and in a readout its current slot is full in every cycle that is
+neither an advance nor before the first beat). A second run of the last, started at 00:36, is reported in the
+README. Without the drawing limit, a bounded run of the first harness failed at step 14, so the limit is what
+the equivalence rests on.

@@ -17,13 +17,14 @@ Status
 
 Release 1.8 (9.0 ns grade: 111.1 MHz in `func` and `bist`, 40 ns in `shift`) mends a readout of 8,193 cycles
 while channel 0 draws at 16.0 and gives `rst_n` a window in scan test. Both levels were built again from RTL.
-`make -j2 signoff FLOW_CORES=8` in a fresh clone of ff65c1e gave `SIGNOFF PASS` on both levels, both power
+`make -j2 signoff FLOW_CORES=8` in a fresh clone of ff65c1e gave `SIGNOFF PASS` on both levels and both power
 goals met, and `--release` and `signoff lock` passed, but it stopped in `make boundary-paths` against release
-1.7's margins on partition arcs. Those margins were derived again by their rule (8e0c68b), and the remaining
-steps passed on that build (runs/r44_closing_build.rst). A second closing build at 9cabfe1 is running.
-CI (`bash .ci/run`) passed at 61011ff (release 1.7).
+1.7's margins on partition arcs, which were then derived again by their rule (8e0c68b). A second closing build
+at 9cabfe1 gave identical routed databases, `SIGNOFF PASS` on both levels, every check and the margin
+judgements passing (runs/r44_closing_build.rst); its last steps had not ended at this commit.
+CI (`bash .ci/run`) passed at 485ee03, fresh clone, empty HOME: 10 passed, 0 failed.
 
-Slacks are slow / typical / fast, worst of the three modes. Figures from the closing build of ff65c1e.
+Slacks are slow / typical / fast, worst of the three modes. Figures from the closing builds of ff65c1e and 9cabfe1.
 
 | target | required | release 1.8 | release 1.7 |
 |---|---|---|---|
