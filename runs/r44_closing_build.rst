@@ -157,7 +157,9 @@ but the bench's run time is equal. Both levels ended in ``SIGNOFF PASS`` again, 
      - +11.975 / +15.736 / +17.352
      - +0.315 / +0.187 / +0.101
 
-SECOND_BUILD_END
+``make boundary-paths`` passed every judgement against the margins of 8e0c68b (slow hold 0.322 against 0.35,
+fast setup 0.152 against 0.20). At 02:50 UTC the command's last steps (mode proofs, four-state check, netlist
+bench, power) were still running.
 
 Density
 -------
