@@ -158,8 +158,9 @@ but the bench's run time is equal. Both levels ended in ``SIGNOFF PASS`` again, 
      - +0.315 / +0.187 / +0.101
 
 ``make boundary-paths`` passed every judgement against the margins of 8e0c68b (slow hold 0.322 against 0.35,
-fast setup 0.152 against 0.20). At 02:50 UTC the command's last steps (mode proofs, four-state check, netlist
-bench, power) were still running.
+fast setup 0.152 against 0.20), and the command ended at 02:57:43 with exit status 0 (2 h 47 min) after the
+mode proofs, the four-state check, the netlist bench and the power scripts, all passing. runs/signoff.csv holds
+this build's rows.
 
 Density
 -------
@@ -171,8 +172,10 @@ release 1.7), and no maximum, LBE or slit marker.
 Not run or not judged
 ---------------------
 
-The kit's extra DRC rules on the top's GDS were not run on this build. The partition's were started after
-sign-off (``make drc-extra-rast_channel``, 23:39:41); their result is given in the README when they end.
+The kit's extra DRC rules on the top's GDS were not run on this build. The partition's ran on the first build's
+GDS after sign-off (``make drc-extra-rast_channel DRC_EXTRA_JOBS=2``, 23:39:41 to 03:07, 3 h 27 min): wells,
+front-end, back-end and maximal decks with no marker, all 292 rule lines of the maximal deck at 0 errors
+(12,251 s on one thread).
 
 Mutant 108 has no committed proof, and its harnesses are not committed. Three were given to ``abc pdr``, none
 decided within its hour: two copies of the readout buffer (design and mutant) on four bank pipelines, with
@@ -180,6 +183,6 @@ drawing abstracted as bank cycles taken before a read-and-clear, at most two of 
 readout is active; the same two copies on the write arbiter with each view reaching a bank at most once in 16
 cycles during a readout; and one copy on one bank pipeline, the other banks' returns free, for two properties
 (outside a readout bank 0's slots are empty, and in a readout its current slot is full in every cycle that is
-neither an advance nor before the first beat). A second run of the last, started at 00:36, is reported in the
-README. Without the drawing limit, a bounded run of the first harness failed at step 14, so the limit is what
+neither an advance nor before the first beat). A second run of the last, from 00:36, had not decided when its
+limit of 2.5 hours ended it. Without the drawing limit, a bounded run of the first harness failed at step 14, so the limit is what
 the equivalence rests on.

@@ -20,8 +20,8 @@ while channel 0 draws at 16.0 and gives `rst_n` a window in scan test. Both leve
 `make -j2 signoff FLOW_CORES=8` in a fresh clone of ff65c1e gave `SIGNOFF PASS` on both levels and both power
 goals met, and `--release` and `signoff lock` passed, but it stopped in `make boundary-paths` against release
 1.7's margins on partition arcs, which were then derived again by their rule (8e0c68b). A second closing build
-at 9cabfe1 gave identical routed databases, `SIGNOFF PASS` on both levels, every check and the margin
-judgements passing (runs/r44_closing_build.rst); its last steps had not ended at this commit.
+at 9cabfe1 gave identical routed databases, `SIGNOFF PASS` on both levels, and ended with exit status 0, every
+check and margin judgement passing (runs/r44_closing_build.rst).
 CI (`bash .ci/run`) passed at 485ee03, fresh clone, empty HOME: 10 passed, 0 failed.
 
 Slacks are slow / typical / fast, worst of the three modes. Figures from the closing builds of ff65c1e and 9cabfe1.
@@ -47,8 +47,8 @@ Slacks are slow / typical / fast, worst of the three modes. Figures from the clo
 
 Open:
 
-* The kit's extra DRC rules run outside sign-off (`make drc-extra`). On release 1.7's GDS the partition had no
-  marker; on 1.8's its run had not ended at this commit. The top's maximal deck has not ended in any run (at
+* The kit's extra DRC rules run outside sign-off (`make drc-extra`). On release 1.8's GDS the partition has no
+  marker (3 h 27 min). The top's maximal deck has not ended in any run (at
   most 3 h 53 min), so the top's extra rules are not judged (runs/r42_top_extra_rules.rst).
 * The views cannot carry the 5% derate: the top's sign-off is up to 0.39 ns (setup) and 0.33 ns (hold) more
   optimistic into the partitions than the flat check. doc/integration.rst (Margin on partition arcs) gives
