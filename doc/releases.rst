@@ -72,8 +72,8 @@ runs/signoff.csv, which holds those of the latest closing build.
        their own, partition port repeater restored, ``acq_input`` budget derived again, setup margins on
        partition arcs read path by path
    * - 1.8
-     - ff65c1e
-     - ff65c1e
+     - 9cabfe1
+     - ff65c1e, 9cabfe1
      - see runs/r44
      - runs/r44_closing_build.rst
      - readout's first beat after words 0 and 1, ``rst_n`` window in scan test, margins on partition arcs
@@ -461,5 +461,6 @@ Its closing build at ff65c1e (runs/r44_closing_build.rst) signed off both levels
 ``make signoff`` stopped in ``make boundary-paths``: the slow hold and fast setup differences on partition arcs
 exceeded release 1.7's margins. Those margins were derived again by their written rule at 8e0c68b (0.35 ns slow
 hold, 0.20 ns fast setup), and the remaining steps of ``make signoff`` and the margin judgement were run on the
-same build.
+same build. A second closing build at 9cabfe1, whose flow, RTL and constraints equal ff65c1e's, gave identical
+routed databases and ended with exit status 0, and 9cabfe1 is the commit to rebuild the release from.
 

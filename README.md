@@ -53,7 +53,8 @@ Open:
 * The views cannot carry the 5% derate: the top's sign-off is up to 0.39 ns (setup) and 0.33 ns (hold) more
   optimistic into the partitions than the flat check. doc/integration.rst (Margin on partition arcs) gives
   0.40 / 0.25 / 0.20 ns on setup and 0.35 / 0.20 / 0.15 ns on hold, which `make boundary-paths` judges.
-* Partition mutant 108 survives the locked bench; top 107 for the reason in runs/r31_liberty_rebuild.rst.
+* Partition mutant 108 survives the locked bench, with no proof yet (runs/r44); top 107 for the reason in
+  runs/r31_liberty_rebuild.rst.
 * The two `acq_input` stages of each route sit together near the partition pins, where the specification puts
   the first at the corridor's end (runs/r38_acq_input_power.rst).
 * No fill is drawn (minimum densities unmet, runs/r43_density.rst); IR drop from real supply pads is not run.
